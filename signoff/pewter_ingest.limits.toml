@@ -29,3 +29,8 @@ uncertainty_ns = [0.008, 0.028]
 
 [power]
 macro_mw.fakeram7_64x28 = 1.0
+
+# outline at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3150

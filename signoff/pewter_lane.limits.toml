@@ -23,3 +23,8 @@ uncertainty_ns = [0.008, 0.028]
 
 [power]
 macro_mw.fakeram7_256x32 = 3.0
+
+# outline at 54% starting utilization, with the return buffers at 20 entries
+[[goal]]
+figure = "die_area_um2"
+max = 8200

@@ -63,3 +63,8 @@ max = 2200
 [[goal]]
 figure = "bench_max_frame_cycles"
 max = 2200
+
+# outline at 52% starting utilization, with the return buffers at 20 entries
+[[goal]]
+figure = "die_area_um2"
+max = 65500
