@@ -32,19 +32,23 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set lite [at_mean_arrival lite_clk]
 
-# events and registers come from the engine's west pins beside the ingest: the engine's
-# budgets of 376 ps and 850 ps plus 80 ps for the top's port buffer and wire
-set_input_delay {*}$core -max 456 [get_ports {ev_tdata* ev_tkeep* ev_tlast ev_tvalid}]
-set_input_delay {*}$core -min 0 [get_ports {ev_tdata* ev_tkeep* ev_tlast ev_tvalid}]
-set_output_delay {*}$core -max 456 [get_ports ev_tready]
-set_output_delay {*}$core -min 0 [get_ports ev_tready]
+# neighbours' lead
+# The events and registers come from the engine's west pins beside the ingest, whose neighbours are clocked
+# at the insertion-delay cap. The lead is that latency less the top's planned clock arrival at this level's
+# pins (380 ps at SS) and less the mean arrival at its registers, measured in every session and corner.
+source [file join [file dirname [info script]] neighbours.tcl]
+set core_leads [neighbour_leads core_clk 380.0 154.0]
+set lite_leads [neighbour_leads lite_clk 380.0 154.0]
 
+# events, at the engine's budget of 376 ps plus 80 ps for the top's port buffer and wire
+neighbour_input $core 456 $core_leads [get_ports {ev_tdata* ev_tkeep* ev_tlast ev_tvalid}]
+neighbour_output $core 456 $core_leads [get_ports ev_tready]
+
+# registers, at the engine's budget of 850 ps plus 80 ps
 set csr_inputs [get_ports {csr_awaddr* csr_awvalid csr_wdata* csr_wstrb* csr_wvalid csr_bready csr_araddr* csr_arvalid csr_rready}]
 set csr_outputs [get_ports {csr_awready csr_wready csr_bresp* csr_bvalid csr_arready csr_rdata* csr_rresp* csr_rvalid}]
-set_input_delay {*}$lite -max 930 $csr_inputs
-set_input_delay {*}$lite -min 0 $csr_inputs
-set_output_delay {*}$lite -max 930 $csr_outputs
-set_output_delay {*}$lite -min 0 $csr_outputs
+neighbour_input $lite 930 $lite_leads $csr_inputs
+neighbour_output $lite 930 $lite_leads $csr_outputs
 
 # every other port meets a top register or another partition; it is registered inside
 # the ingest, which keeps 280 ps for the pin wire, setup or clock-to-output and uncertainty

@@ -35,30 +35,33 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set lite [at_mean_arrival lite_clk]
 
+# neighbours' lead
+# The detector, the DMA and the AXI4-Lite master are clocked at the insertion-delay cap, after the engine's
+# registers, so their inputs come later and the engine's outputs must hold until their edge. The lead is
+# measured in every session and corner from this layout's mean arrival; before the tree, the mean is the one
+# that the root delay plans for.
+source [file join [file dirname [info script]] neighbours.tcl]
+set core_leads [neighbour_leads core_clk 0.0 535.0]
+set lite_leads [neighbour_leads lite_clk 0.0 535.0]
+
 # events, from the adjacent detector
-set_input_delay {*}$core -max 376 [get_ports {ev_tdata* ev_tkeep* ev_tlast ev_tvalid}]
-set_input_delay {*}$core -min 0 [get_ports {ev_tdata* ev_tkeep* ev_tlast ev_tvalid}]
-set_output_delay {*}$core -max 376 [get_ports ev_tready]
-set_output_delay {*}$core -min 0 [get_ports ev_tready]
+neighbour_input $core 376 $core_leads [get_ports {ev_tdata* ev_tkeep* ev_tlast ev_tvalid}]
+neighbour_output $core 376 $core_leads [get_ports ev_tready]
 
 # results, to the DMA across the die
-set_output_delay {*}$core -max 470 [get_ports {res_tdata* res_tlast res_tvalid}]
-set_output_delay {*}$core -min 0 [get_ports {res_tdata* res_tlast res_tvalid}]
-set_input_delay {*}$core -max 470 [get_ports res_tready]
-set_input_delay {*}$core -min 0 [get_ports res_tready]
+neighbour_output $core 470 $core_leads [get_ports {res_tdata* res_tlast res_tvalid}]
+neighbour_input $core 470 $core_leads [get_ports res_tready]
 
-# registers, on the lite clock
+# registers, from the AXI4-Lite master on the lite clock
 set csr_inputs [get_ports {csr_awaddr* csr_awvalid csr_wdata* csr_wstrb* csr_wvalid csr_bready csr_araddr* csr_arvalid csr_rready}]
 set csr_outputs [get_ports {csr_awready csr_wready csr_bresp* csr_bvalid csr_arready csr_rdata* csr_rresp* csr_rvalid}]
-set_input_delay {*}$lite -max 850 $csr_inputs
-set_input_delay {*}$lite -min 0 $csr_inputs
-set_output_delay {*}$lite -max 850 $csr_outputs
-set_output_delay {*}$lite -min 0 $csr_outputs
+neighbour_input $lite 850 $lite_leads $csr_inputs
+neighbour_output $lite 850 $lite_leads $csr_outputs
 
-# lite clock phase: the phase register beside the clock pin is clocked ahead of the mean arrival,
-# so half the period stays inside for that early clock, the pin wire and setup
-set_input_delay {*}$core -max 470 [get_ports lite_phase]
-set_input_delay {*}$core -min 0 [get_ports lite_phase]
+# lite clock phase, from the chip's divider, which is clocked like the neighbours. The phase register beside
+# the clock pin is clocked about 140 ps after the pin, behind the root delay, so it captures at 1,081 ps; the
+# divider's edge at 595 ps and 376 ps outside leave 110 ps for the pin wire, setup and uncertainty.
+neighbour_input $core 376 $core_leads [get_ports lite_phase]
 
 # scan chains, idle in functional mode
 # the tester holds scan_in and ignores scan_out outside shift, so only a small outside delay is budgeted;

@@ -62,24 +62,26 @@ proc read_corners {corners} {
 proc read_constraints {{clock_tree 0}} {
   set ::sdc_file $::env(SDC_FILE)
   set ::clock_tree_built $clock_tree
-  read_sdc $::sdc_file
-  if {$clock_tree} {
-    set_propagated_clock [all_clocks]
-  }
-  # scan_en is left free in the flow, so the shift paths from QN to SI get their hold repair too. It is static
-  # in test, so its own paths are given the whole cycle.
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay 0 -clock [get_clocks core_clk] [get_ports scan_en]
-  # The tester moves scan_en only while the clock is quiet, so a level may leave the enable's own hold
-  # unrepaired. At the top, whose flops are clocked up to 550 ps after the pin, that hold cost a buffer
-  # chain on nearly every flop's enable.
-  if {[info exists ::scan_enable_hold] && !$::scan_enable_hold} {
-    set_false_path -hold -from [get_ports scan_en]
-  }
   source $::platform/setRC.tcl
   # clock wires are estimated as M5, on which they mostly run and which is far less resistive than the
   # platform's figure
   set_wire_rc -clock -layer $::clock_wire_layer
+
+  # The constraints measure the neighbours' lead from the clock arrivals, so behind the tree the wires are
+  # estimated first, and again after the constraints have set the port loads.
+  if {$clock_tree} {
+    estimate_parasitics -placement
+  }
+  read_sdc $::sdc_file
+  if {$clock_tree} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
+
+  # scan_en is left free in the flow, so the shift paths from QN to SI and the capture paths into the enables
+  # get their hold repair too. As in the shift mode, the tester drives it from the registers' mean arrival.
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay 0 {*}[at_mean_arrival core_clk] [get_ports scan_en]
   set_dont_use $::dont_use_cells
 }
 

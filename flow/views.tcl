@@ -18,6 +18,7 @@ while {[gets $input line] >= 0} {
 }
 close $input
 close $output
+file copy -force [file join [file dirname $::env(SDC_FILE)] neighbours.tcl] $results/final/neighbours.tcl
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]

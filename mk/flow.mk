@@ -31,7 +31,7 @@ define pnr_stage_rules
 $(PNR_BUILD)/$(1)/stamps/$(2).hash: FORCE $$(if $$(stage_previous.$(2)),$(PNR_BUILD)/$(1)/stamps/$$(stage_previous.$(2)).hash)
 	@mkdir -p $$(@D)
 	@{ echo '$$(PNR_RUN)'; \
-	   sha256sum flow/common.tcl flow/$(2).tcl $(stage_extra.$(2)) $$(sort $$(wildcard flow/$(1)/*)) $$(PNR_SDC_$(1)) \
+	   sha256sum flow/common.tcl flow/$(2).tcl $(stage_extra.$(2)) $$(sort $$(wildcard flow/$(1)/*)) $$(PNR_SDC_$(1)) constraints/neighbours.tcl \
 	     $$(wildcard $$(PNR_HOOKS)/$(2).tcl) \
 	     $$(PNR_INPUTS_$(1)) \
 	     $$(if $$(stage_previous.$(2)),$(PNR_BUILD)/$(1)/stamps/$$(stage_previous.$(2)).hash,$$(PNR_NETLIST_$(1))) \

@@ -41,7 +41,7 @@ synth-top: build/pewter_ttc/synth_report.txt
 build/%/synth.hash: FORCE
 	@mkdir -p $(@D)
 	@{ echo '$(SYNTH_VERSION) $(SYNTH_DONT_USE) $(SYNTH_LIBS) $($*_SRAM) $($*_BOXES)'; \
-	  sha256sum $(sort $($*_RTL)) constraints/$*.func.sdc tools/synth.tcl; } | sha256sum > $@.new
+	  sha256sum $(sort $($*_RTL)) constraints/$*.func.sdc constraints/neighbours.tcl tools/synth.tcl; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 build/%/1_synth.v: build/%/synth.hash

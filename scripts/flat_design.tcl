@@ -32,20 +32,17 @@ foreach name $srams {
   read_liberty $platform/lib/NLDM/$name.lib
 }
 
+# A hand-off netlist holds every level in one file, which is read once.
+set netlists {}
 foreach item $levels {
-  read_verilog [lindex $item 1]
+  if {[lindex $item 1] ni $netlists} {
+    lappend netlists [lindex $item 1]
+  }
+}
+foreach netlist $netlists {
+  read_verilog $netlist
 }
 link_design $top
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
-# The top's constraints derate only its own SRAMs; the partitions' SRAMs have typical views alone too.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
-set_timing_derate -early 0.90 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
-set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
 
 # parasitics, the top's own and each partition copy's with its instance path
 foreach item $levels {
@@ -62,3 +59,22 @@ foreach item $levels {
     read_spef -path [get_full_name $copy] $spef
   }
 }
+
+# The constraints measure the neighbours' lead from the flat clock arrivals, so they are read after the
+# wires. The top's parasitics are read again after them, because a port load set later is timed wrongly
+# until then.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach item $levels {
+  lassign $item level netlist spef
+  if {$level eq $top} {
+    read_spef $spef
+  }
+}
+
+# The top's constraints derate only its own SRAMs; the partitions' SRAMs have typical views alone too.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -early 0.90 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram7_256x32 */fakeram7_64x28}]

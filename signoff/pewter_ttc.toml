@@ -19,7 +19,7 @@ sdc = ["constraints/pewter_ttc.shift.sdc"]
 [[timing.port]]
 name = "lite_phase"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.376]
 
 [[timing.port]]
 name = "scan_*"
@@ -37,7 +37,7 @@ output_ns = [0.0, 4.0]
 # lite_clk, which it drives, stays within its own insertion limit
 [[timing.offset]]
 name = ["u_lite_phase.phase_q*"]
-reason = "lite_clk source register, placed at the clock pin; lite_phase's budget leaves half the period inside for its early clock"
+reason = "lite_clk source register, placed at the clock pin behind the root delay; lite_phase's budget counts from the chip divider's edge at the neighbours' latency"
 
 # SRAMs, at this level and inside the partitions
 [[macro]]

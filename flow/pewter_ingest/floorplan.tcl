@@ -55,3 +55,21 @@ foreach term [$block getBTerms] {
 set_io_pin_constraint -pin_names [lsort -dictionary $west_ports] -region left:*
 set_io_pin_constraint -pin_names [lsort -dictionary $east_ports] -region right:*
 set_io_pin_constraint -pin_names [lsort -dictionary $north_ports] -region top:*
+
+# event ready register
+# ev_tready must hold until the detector's edge at the insertion-delay cap and reach the detector within the
+# engine's budget, so its register stands in a strip along the west edge, beside the event pins.
+set ready_region [odb::dbRegion_create $block ev_tready_register]
+$ready_region setRegionType INCLUSIVE
+odb::dbBox_create $ready_region [$core xMin] [$core yMin] [expr {[$core xMin] + round(5.0 * $dbu)}] [$core yMax]
+set ready_group [odb::dbGroup_create $ready_region ev_tready_register]
+set ready_count 0
+foreach inst [$block getInsts] {
+  if {[string match {u_receive.ev_tready*} [string map {\\ {}} [$inst getName]]]} {
+    $ready_group addInst $inst
+    incr ready_count
+  }
+}
+if {$ready_count != 1} {
+  error "ingest floorplan: expected one ev_tready register, found $ready_count"
+}

@@ -5,8 +5,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* *DC
 set clock_wire_layer M5
 
 # floorplan
-# The core holds the synthesized cells and SRAMs (1,582 um2) at 54%: 99.36 um, as wide as the lanes, by
-# 109 rows.
+# The core holds the synthesized cells and SRAMs (1,582 um2) at 54%: 99.36 um by 109 rows, 4.5 um narrower
+# than the lanes beside it, which leaves the top's event and register pins room in front of it.
 set core_width 99.36
 set core_height 29.43
 set core_margin 0.54
