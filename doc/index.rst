@@ -12,4 +12,6 @@ Document                Content
 ``interface.rst``       ports, record formats, registers and partition protocols
 ``design_review.rst``   review findings with their failing cases, fixes and tests
 ``integration.rst``     hand-off views and what the chip must provide
+``measurements.rst``    bank read latency and frame cycles, with the runs that
+                        measured them
 ======================  ============================================================

@@ -288,6 +288,10 @@ module pewter_ttc_tb;
       end
     end
     if (measure_frames && tag.kind == TAG_FRAME && tag.beat == 0) begin
+      if (last_header_number >= 0 && int'(tag.number) == last_header_number + 1) begin
+        $display("frame record %0d: %0d cycles after frame record %0d%s", tag.number, cycle - last_header_cycle,
+                 last_header_number, model.window_end.exists(int'(last_header_number)) ? ", which ended a window" : "");
+      end
       if (last_header_number >= 0 && int'(tag.number) == last_header_number + 1
           && last_header_number >= steady_from - 1 && !model.window_end.exists(int'(last_header_number))) begin
         int interval = int'(cycle - last_header_cycle);
@@ -880,8 +884,10 @@ module pewter_ttc_tb;
   // entry, each with an even base.
   task automatic run_throughput(bit all_match);
     int frames = steady_from + 10;
+    int window_length = 1024;
+    void'($value$plusargs("window=%d", window_length));
     max_cycles = all_match ? 300000 : 200000;
-    start_engine(all_match ? frames : 1024);
+    start_engine(all_match ? frames : window_length);
     measure_frames = 1;
     res_ready_percent = 100;
     for (int number = 0; number < frames; number++) begin

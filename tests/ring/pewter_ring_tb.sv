@@ -53,6 +53,37 @@ module pewter_ring_tb;
   int                         consume_percent;
   bit                         checking;
 
+  // latency spread of each load, counted where the returns are checked
+  localparam int LOADS = 5;
+  localparam int LOAD_PASS = 0;
+  localparam int LOAD_PASS_WRITE = 1;
+  localparam int LOAD_RANDOM = 2;
+  localparam int LOAD_ONE_BANK = 3;
+  localparam int LOAD_MIXED = 4;
+  localparam int LOAD_CYCLES = 20000;
+  localparam int LATENCY_TOP = 255;
+  localparam int BINS = 8;
+  localparam int BIN_FIRST [BINS] = '{7, 8, 9, 11, 17, 33, 65, 129};
+  localparam string LOAD_NAME [LOADS] = '{"pass", "pass_write", "random", "one_bank", "mixed"};
+
+  int                         load;
+  longint                     load_returns [LOADS][STREAMS];
+  longint                     load_sum [LOADS][STREAMS];
+  int                         load_min [LOADS][STREAMS];
+  int                         load_max [LOADS][STREAMS];
+  longint                     load_histogram [LOADS][LATENCY_TOP + 1];
+
+  // every error counts but only the first are printed, because a broken return path fails most
+  // of the returns checked
+  localparam int PRINTED_ERRORS = 50;
+
+  function automatic void report_error(input string message);
+    errors++;
+    if (errors <= PRINTED_ERRORS) begin
+      $display("ERROR %s", message);
+    end
+  endfunction
+
   function automatic logic [WORD_WIDTH-1:0] pattern(input int address, input int generation);
     return {16'(generation), 4'hA, 12'(address), 32'(address * 32'h9E37_79B9 + generation)};
   endfunction
@@ -78,8 +109,7 @@ module pewter_ring_tb;
         end
         if (rsp_valid[s] !== 1'b0) begin
           if (expected[s].size() == 0) begin
-            $display("ERROR cycle %0d stream %0d: return without a request", cycle, s);
-            errors++;
+            report_error($sformatf("cycle %0d stream %0d: return without a request", cycle, s));
           end else begin
             logic [RING_ADDR_WIDTH-1:0] address;
             int                         latency_now;
@@ -88,11 +118,15 @@ module pewter_ring_tb;
             longest = (latency_now > longest) ? latency_now : longest;
             waited += (latency_now > 7) ? 1 : 0;
             returns++;
+            load_returns[load][s]++;
+            load_sum[load][s] += latency_now;
+            load_min[load][s] = (latency_now < load_min[load][s]) ? latency_now : load_min[load][s];
+            load_max[load][s] = (latency_now > load_max[load][s]) ? latency_now : load_max[load][s];
+            load_histogram[load][(latency_now > LATENCY_TOP) ? LATENCY_TOP : latency_now]++;
             outstanding[s]--;
             held[s]++;
             if (rsp_valid[s] !== 1'b1 || rsp_data[s] !== memory[address]) begin
-              $display("ERROR cycle %0d stream %0d address %03h: data %016h, expected %016h", cycle, s, address, rsp_data[s], memory[address]);
-              errors++;
+              report_error($sformatf("cycle %0d stream %0d address %03h: data %016h, expected %016h", cycle, s, address, rsp_data[s], memory[address]));
             end
           end
         end
@@ -138,6 +172,115 @@ module pewter_ring_tb;
     repeat (8) step();
   endtask
 
+  // every stream issues while it holds a free return slot, and the lanes take every return at once
+  // in a pass the four cur streams read one frame from one base, as the lanes do in a job
+  task automatic run_load(input int which);
+    int next_address [STREAMS];
+    int base;
+    int write_address;
+    int bank;
+    load = which;
+    consume_percent = 100;
+    base = $urandom_range(RING_WORDS - 1);
+    write_address = $urandom_range(RING_WORDS - 1);
+    bank = $urandom_range(BANKS - 1);
+    for (int s = 0; s < STREAMS; s++) begin
+      next_address[s] = (s % 2 == 0) ? base : $urandom_range(RING_WORDS - 1);
+    end
+    for (int c = 0; c < LOAD_CYCLES; c++) begin
+      wr_valid <= (which == LOAD_PASS_WRITE);
+      wr_addr <= RING_ADDR_WIDTH'(write_address);
+      wr_data <= pattern(write_address, c + 1);
+      write_address = (write_address + 1) % RING_WORDS;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (held[s] > 0) begin
+          held[s]--;
+        end
+        if (outstanding[s] + held[s] < RETURN_DEPTH) begin
+          int address;
+          case (which)
+            LOAD_RANDOM: address = $urandom_range(RING_WORDS - 1);
+            LOAD_ONE_BANK: address = (next_address[s] & ~(BANKS - 1)) | bank;
+            default: address = next_address[s];
+          endcase
+          next_address[s] = (which == LOAD_ONE_BANK) ? (address + BANKS) % RING_WORDS : (address + 1) % RING_WORDS;
+          req_valid[s] <= 1'b1;
+          req_addr[s] <= RING_ADDR_WIDTH'(address);
+          outstanding[s]++;
+        end else begin
+          req_valid[s] <= 1'b0;
+        end
+      end
+      step();
+    end
+    drain();
+  endtask
+
+  task automatic drain();
+    idle();
+    repeat (RETURN_DEPTH * STREAMS * 4) step();
+    for (int s = 0; s < STREAMS; s++) begin
+      held[s] = 0;
+    end
+  endtask
+
+  function automatic string latency_bin(input int bin);
+    if (bin == BINS - 1) begin
+      return $sformatf("%0d+", BIN_FIRST[bin]);
+    end
+    if (BIN_FIRST[bin + 1] - 1 == BIN_FIRST[bin]) begin
+      return $sformatf("%0d", BIN_FIRST[bin]);
+    end
+    return $sformatf("%0d-%0d", BIN_FIRST[bin], BIN_FIRST[bin + 1] - 1);
+  endfunction
+
+  task automatic report_loads();
+    string line;
+    $display("ring latency under contention, lane request register to lane return register, in cycles");
+    $display("TABLE contention %10s %6s %8s %4s %7s %4s", "load", "stream", "returns", "min", "mean", "max");
+    for (int l = 0; l < LOADS; l++) begin
+      longint all_returns;
+      longint all_sum;
+      int all_min;
+      int all_max;
+      all_returns = 0;
+      all_sum = 0;
+      all_min = LATENCY_TOP;
+      all_max = 0;
+      for (int s = 0; s < STREAMS; s++) begin
+        $display("TABLE contention %10s %6d %8d %4d %7.2f %4d", LOAD_NAME[l], s, load_returns[l][s], load_min[l][s],
+                 real'(load_sum[l][s]) / ((load_returns[l][s] > 0) ? load_returns[l][s] : 1), load_max[l][s]);
+        all_returns += load_returns[l][s];
+        all_sum += load_sum[l][s];
+        all_min = (load_min[l][s] < all_min) ? load_min[l][s] : all_min;
+        all_max = (load_max[l][s] > all_max) ? load_max[l][s] : all_max;
+      end
+      $display("TABLE contention %10s %6s %8d %4d %7.2f %4d", LOAD_NAME[l], "all", all_returns, all_min,
+               real'(all_sum) / ((all_returns > 0) ? all_returns : 1), all_max);
+    end
+
+    $display("returns of each load by latency, all streams, in cycles");
+    line = $sformatf("TABLE histogram %10s", "load");
+    for (int bin = 0; bin < BINS; bin++) begin
+      line = {line, $sformatf(" %7s", latency_bin(bin))};
+    end
+    $display("%s", line);
+    for (int l = 0; l < LOADS; l++) begin
+      line = $sformatf("TABLE histogram %10s", LOAD_NAME[l]);
+      for (int bin = 0; bin < BINS; bin++) begin
+        longint count;
+        count = 0;
+        for (int latency_value = BIN_FIRST[bin]; latency_value <= LATENCY_TOP; latency_value++) begin
+          if (bin == BINS - 1 || latency_value < BIN_FIRST[bin + 1]) begin
+            count += load_histogram[l][latency_value];
+          end
+        end
+        line = {line, $sformatf(" %7d", count)};
+      end
+      $display("%s", line);
+    end
+  endtask
+
   initial begin
     int worst;
     int best;
@@ -163,6 +306,18 @@ module pewter_ring_tb;
     for (int s = 0; s < STREAMS; s++) begin
       held[s] = 0;
       outstanding[s] = 0;
+    end
+    load = LOAD_MIXED;
+    for (int l = 0; l < LOADS; l++) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        load_returns[l][s] = 0;
+        load_sum[l][s] = 0;
+        load_min[l][s] = LATENCY_TOP;
+        load_max[l][s] = 0;
+      end
+      for (int latency_value = 0; latency_value <= LATENCY_TOP; latency_value++) begin
+        load_histogram[l][latency_value] = 0;
+      end
     end
     if (!$value$plusargs("cycles=%d", cycles)) begin
       cycles = 100000;
@@ -195,17 +350,18 @@ module pewter_ring_tb;
       end
     end
 
-    $display("ring latency, lane request register to lane return register, in cycles");
-    line = "stream";
-    for (int b = 0; b < BANKS; b++) begin
-      line = {line, $sformatf(" %3s", $sformatf("b%0d", b))};
+    // one row a bank and one column a stream, with -- for a read that never returned
+    $display("ring latency without contention, lane request register to lane return register, in cycles");
+    line = $sformatf("TABLE latency %4s", "bank");
+    for (int s = 0; s < STREAMS; s++) begin
+      line = {line, $sformatf(" %3s", $sformatf("s%0d", s))};
     end
     $display("%s", line);
     worst = 0;
     best = TIMEOUT;
-    for (int s = 0; s < STREAMS; s++) begin
-      line = $sformatf("%6d", s);
-      for (int b = 0; b < BANKS; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
+      line = $sformatf("TABLE latency %4d", b);
+      for (int s = 0; s < STREAMS; s++) begin
         if (latency[s][b] < 0) begin
           line = {line, "  --"};
           worst = TIMEOUT;
@@ -219,17 +375,22 @@ module pewter_ring_tb;
       $display("%s", line);
     end
     if (best != worst) begin
-      $display("ERROR latency differs between banks or streams: %0d to %0d", best, worst);
-      errors++;
+      report_error($sformatf("latency differs between banks or streams: %0d to %0d", best, worst));
     end
     if (worst > LATENCY_LIMIT) begin
-      $display("ERROR latency %0d exceeds %0d", worst, LATENCY_LIMIT);
-      errors++;
+      report_error($sformatf("latency %0d exceeds %0d", worst, LATENCY_LIMIT));
     end
     $display("FIGURE ring_latency_cycles %0d", worst);
 
-    // contention with writes, against the reference memory
+    // defined loads, then random phases of contention with writes, all against the reference memory
     checking = 1'b1;
+    for (int l = 0; l < LOAD_MIXED; l++) begin
+      run_load(l);
+    end
+    load = LOAD_MIXED;
+    returns = 0;
+    waited = 0;
+    longest = 0;
     generation = 1;
     phase_cycles = 0;
     write_percent = 0;
@@ -283,11 +444,11 @@ module pewter_ring_tb;
     repeat (RETURN_DEPTH * STREAMS * 4) step();
     for (int s = 0; s < STREAMS; s++) begin
       if (expected[s].size() != 0) begin
-        $display("ERROR stream %0d: %0d requests never returned", s, expected[s].size());
-        errors++;
+        report_error($sformatf("stream %0d: %0d requests never returned", s, expected[s].size()));
       end
     end
     $display("contention run: %0d cycles, %0d returns checked, %0d delayed by contention, longest %0d cycles", cycles, returns, waited, longest);
+    report_loads();
 
     if (errors == 0) begin
       $display("PASS pewter_ring_tb");
