@@ -25,7 +25,7 @@ package pewter_pkg;
 
   // read streams: 2j is lane j's cur stream, 2j+1 its lag stream
   localparam int STREAMS = 8;
-  localparam int RETURN_DEPTH = 16;
+  localparam int RETURN_DEPTH = 20;
 
   // accumulation
   localparam int REGION_SUM_WIDTH = 22;

@@ -5,8 +5,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* SDFL* DHL* DLL* *DC
 set clock_wire_layer M5
 
 # floorplan
-# The core holds the synthesized cells and SRAMs (4,027 um2) at 54%: 99.36 um by 278 rows.
-set core_width 99.36
+# The core holds the synthesized cells and SRAMs (4,210 um2) at 54%: 103.896 um by 278 rows. The lane grows
+# in width, not height, because two lanes and the ingest stack in the top's west column.
+set core_width 103.896
 set core_height 75.06
 set core_margin 0.54
 set die_width [expr {$core_width + 2 * $core_margin}]
