@@ -14,63 +14,90 @@ module pewter_result_stage
   input  logic                  out_tready
 );
 
+  // eight beats in all, with the skid entry and the output register
   localparam int DEPTH = 8;
-  localparam int ENTRIES = DEPTH - 1;
+  localparam int ENTRIES = DEPTH - 2;
   localparam int POINTER_WIDTH = $clog2(ENTRIES);
   localparam int FILL_WIDTH = $clog2(DEPTH + 1);
   localparam int PERMIT_FREE = 4;
 
   logic [POINTER_WIDTH-1:0]  read_pointer;
   logic [POINTER_WIDTH-1:0]  write_pointer;
-  logic [FILL_WIDTH-1:0]    stored;
-  logic [FILL_WIDTH-1:0]    occupancy;
+  logic [FILL_WIDTH-1:0]     stored;
+  logic [FILL_WIDTH-1:0]     occupancy;
   logic                      empty;
   logic                      full;
-  logic                      head_free;
+  logic                      source_valid;
+  logic                      source_take;
+  logic [WORD_WIDTH:0]       source_beat;
   logic                      bypass;
   logic                      entry_pop;
   logic                      entry_push;
-  logic                      head_load;
+  logic                      skid_valid;
+  logic [WORD_WIDTH:0]       skid_beat;
+  logic                      skid_clk;
+  logic                      out_free;
+  logic                      out_load;
+  logic [WORD_WIDTH:0]       out_next;
   logic [WORD_WIDTH:0]       entry [ENTRIES];
-  logic [WORD_WIDTH:0]       head_next;
-  logic                      head_clk;
 
   assign empty = (stored == '0);
   assign full = (stored == FILL_WIDTH'(ENTRIES));
-  assign occupancy = stored + FILL_WIDTH'(out_tvalid);
+  assign occupancy = stored + FILL_WIDTH'(skid_valid) + FILL_WIDTH'(out_tvalid);
 
-  // the output register is the head of the queue
-  assign head_free = !out_tvalid || out_tready;
-  assign bypass = head_free && empty;
-  assign entry_pop = head_free && !empty;
+  // The queue hands a beat on whenever the skid entry is empty, so that out_tready, which comes
+  // late from the DMA, reaches no clock gate, pointer or count.
+  assign source_valid = !empty || in_tvalid;
+  assign source_take = source_valid && !skid_valid;
+  assign source_beat = empty ? {in_tlast, in_tdata} : entry[read_pointer];
+  assign bypass = empty && !skid_valid;
+  assign entry_pop = !empty && !skid_valid;
   assign entry_push = in_tvalid && !bypass;
-  assign head_load = entry_pop || (bypass && in_tvalid);
-  assign head_next = entry_pop ? entry[read_pointer] : {in_tlast, in_tdata};
+
+  // output register, with out_tready in its hold multiplexers only
+  assign out_free = !out_tvalid || out_tready;
+  assign out_load = out_free && (skid_valid || source_valid);
+  assign out_next = skid_valid ? skid_beat : source_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_tvalid <= 1'b0;
-    end else if (head_free) begin
-      out_tvalid <= !empty || in_tvalid;
+    end else if (out_free) begin
+      out_tvalid <= skid_valid || source_valid;
     end
   end
 
-  // the output ports are reset too, so the reset opens the gate
-  pewter_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  // the output ports are reset too
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       {out_tlast, out_tdata} <= '0;
-    end else begin
-      {out_tlast, out_tdata} <= head_next;
+    end else if (out_load) begin
+      {out_tlast, out_tdata} <= out_next;
     end
   end
 
+  // The skid data takes every beat that leaves the queue, so its gate needs no out_tready. The
+  // beat is kept only when the output register could not take it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= !out_free && (skid_valid || source_valid);
+    end
+  end
+
+  pewter_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (source_take),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_beat <= source_beat;
+  end
+
+  // queue pointers and count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer <= '0;
@@ -110,7 +137,8 @@ module pewter_result_stage
     assign entry[i] = value;
   end
 
-  // the ingest sees this three cycles late and may have four beats under way, so four must be free
+  // The ingest sees this three cycles late and may have four beats under way, so four of the
+  // eight, the skid entry counted, must be free.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_tready <= 1'b0;
@@ -137,5 +165,13 @@ module pewter_result_stage
 
   // checks
   overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !entry_push || !full || entry_pop);
+  capacity: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) occupancy <= FILL_WIDTH'(DEPTH));
+  skid_behind_output: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !skid_valid || out_tvalid);
+  output_held: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    out_tvalid && !out_tready |=> out_tvalid && $stable(out_tdata) && $stable(out_tlast));
+  no_bubble: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    out_free && (skid_valid || source_valid) |=> out_tvalid);
+  beats_conserved: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+    $past(rst_n) |-> occupancy == $past(occupancy) + FILL_WIDTH'($past(in_tvalid)) - FILL_WIDTH'($past(out_tvalid && out_tready)));
 
 endmodule
