@@ -169,6 +169,7 @@ module pewter_ttc_tb;
 
   bit core_reset_request = 1;
   bit lite_reset_request = 1;
+  bit scan_capture_request = 0;
   beat_t ev_queue[$];
   int ev_gap_percent = 0;
   int res_ready_percent = 100;
@@ -319,7 +320,12 @@ module pewter_ttc_tb;
     logic [4:0] lite_outputs;
     logic [65:0] lite_payload;
 
-    lite_edge = master_clk;
+    // Scan capture (scan_mode 1, scan_en 0) puts the lite domain on core_clk through the test
+    // multiplexer. The switch waits for a cycle in which lite_clk is low, so that it adds no edge.
+    if (scan_mode != scan_capture_request && !master_clk) begin
+      scan_mode = scan_capture_request;
+    end
+    lite_edge = master_clk || scan_mode;
 
     // core reset ages
     if (!core_rst_n) begin
@@ -1199,7 +1205,42 @@ module pewter_ttc_tb;
     wait_idle();
     csr_expect(ADDRESS_STATUS, 32'h1 | (3 << 3));
     csr_expect(ADDRESS_FRAMES, 3);
+    run_scan_capture_access();
     end_run();
+  endtask
+
+  // The master is idle whenever the test mode changes, because it counts one lite_clk edge
+  // between two of its steps.
+  task automatic run_scan_capture_access();
+    longint start;
+    int functional_cycles;
+    int capture_cycles;
+    start = cycle;
+    csr_expect(ADDRESS_ID, ID_VALUE);
+    functional_cycles = int'(cycle - start);
+
+    scan_capture_request = 1;
+    while (!scan_mode) begin
+      @(posedge core_clk);
+    end
+    start = cycle;
+    csr_expect(ADDRESS_ID, ID_VALUE);
+    capture_cycles = int'(cycle - start);
+    if (capture_cycles >= functional_cycles) begin
+      fail($sformatf("a read took %0d core cycles with scan_mode high and %0d without, so the lite domain is not on core_clk",
+                     capture_cycles, functional_cycles));
+    end
+    csr_write(ADDRESS_SCRATCH, 32'h3C5A_A5C3);
+    csr_expect(ADDRESS_SCRATCH, 32'h3C5A_A5C3);
+    csr_expect(ADDRESS_FRAMES, 3);
+    csr_expect(ADDRESS_STATUS, 32'h1 | (3 << 3));
+
+    scan_capture_request = 0;
+    while (scan_mode) begin
+      @(posedge core_clk);
+    end
+    cycles(4);
+    csr_expect(ADDRESS_SCRATCH, 32'h3C5A_A5C3);
   endtask
 
   task automatic wait_output_beat(int beat_in_record, bit band);
