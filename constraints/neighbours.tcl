@@ -4,15 +4,23 @@
 set neighbour_latency 595.0
 set neighbour_scale {slow 1.0 typical 0.7271 fast 0.5484}
 
+# the corner of a timing scene, from sign-off's role, the scene's name or a session's CORNER
 proc corner_role {name} {
   if {[info exists ::env(SIGNOFF_ROLE)]} {
     return $::env(SIGNOFF_ROLE)
   }
-  switch -glob -- [string tolower $name] {
-    f* { return fast }
-    t* { return typical }
-    default { return slow }
+  set texts [list $name]
+  if {[info exists ::env(CORNER)]} {
+    lappend texts $::env(CORNER)
   }
+  foreach text $texts {
+    switch -regexp -- [string tolower $text] {
+      {^(ss|slow)} { return slow }
+      {^(tt|typ)} { return typical }
+      {^(ff|fast)} { return fast }
+    }
+  }
+  error "neighbours: no corner for timing scene '$name'"
 }
 
 proc loaded_corners {} {
@@ -31,12 +39,17 @@ proc loaded_corners {} {
 # Lead of the neighbours' clock over this level's registers, in ps: the neighbours' latency less the clock
 # arrival at the level's pin (pin_arrival, the top's tree, planned at SS) and less the mean arrival at the
 # level's own registers, measured in this session and corner. Before the tree that mean is planned_mean.
-# With several corners loaded, setup takes the slow corner, and each hold check the corner that binds it: the
-# largest lead for outputs, the smallest for inputs.
+# With several corners loaded, as in the layout flow, one figure must serve them all. Setup takes the slow
+# corner's lead, input hold the smallest lead, and output hold the largest lead scaled to the fastest corner
+# loaded, so that repair at that corner also covers the slower ones without doubling the delay it adds.
 proc neighbour_lead {clock side pin_arrival planned_mean} {
   set corners [loaded_corners]
   if {![llength $corners]} {
     set corners {slow}
+  }
+  set fastest 1.0
+  foreach corner $corners {
+    set fastest [expr {min($fastest, [dict get $::neighbour_scale [corner_role $corner]])}]
   }
   set leads {}
   foreach corner $corners {
@@ -52,7 +65,11 @@ proc neighbour_lead {clock side pin_arrival planned_mean} {
     if {$mean == 0.0} {
       set mean [expr {$planned_mean * $scale}]
     }
-    lappend leads [expr {($::neighbour_latency - $pin_arrival) * $scale - $mean}]
+    set lead [expr {($::neighbour_latency - $pin_arrival) * $scale - $mean}]
+    if {$side eq "output_hold"} {
+      set lead [expr {$lead * $fastest / $scale}]
+    }
+    lappend leads $lead
   }
   set lead [tcl::mathfunc::[expr {$side eq "input_hold" ? "min" : "max"}] {*}$leads]
   puts [format "neighbour lead of %s (%s): %.1f ps" $clock $side $lead]
