@@ -152,10 +152,108 @@ foreach inst $banks {
   set input [$buffer findITerm A]
   $input disconnect
   $input connect $net
+
+  # A tap well ahead of the target gets delay cells in front of the bank's buffer, because the earliest bank
+  # sets the flat skew.
+  set stages 0
+  set delay_name [regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_clock_delay
+  while {$target - $arrival > $bank_clock_tolerance && $stages < 4} {
+    insert_buffer -buffer_cell $bank_clock_delay_cell -load_pins [get_pins [$buffer getName]/A] \
+      -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]] \
+      -buffer_name $delay_name -net_name $delay_name
+    estimate_parasitics -placement
+    set arrival [clock_arrival "[$buffer getName]/A"]
+    incr stages
+  }
   incr moved
-  puts [format "clock: %s from %s at %.1f ps, its register %s at %.1f ps" [$inst getName] [$net getName] \
-    [expr {$arrival + $buffer_delay}] [$register getName] $register_arrival]
+  puts [format "clock: %s from %s at %.1f ps after %d delay stages, its register %s at %.1f ps" [$inst getName] \
+    [$net getName] [expr {$arrival + $buffer_delay}] $stages [$register getName] $register_arrival]
 }
 if {$moved == 0} {
   error "clock: no bank found"
 }
+
+
+# late registers
+# The tree builder leaves a few of the top's registers at the end of a long chain of single buffers, 40 ps or
+# more after the mean arrival, and those set the flat skew. Each register on the ungated tree that lies over
+# late_register_margin after the mean is moved to the nearest tree net within bank_feed_distance whose
+# registers arrive within late_register_margin / 2 of the mean.
+set leaf_arrivals [dict create]
+set registers {}
+foreach net $tree {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [$inst findITerm QN] ne "NULL"} {
+      set arrival [clock_arrival "[$inst getName]/CLK"]
+      lappend registers [list $iterm $net $arrival]
+      dict lappend leaf_arrivals [$net getName] $arrival
+    }
+  }
+}
+set total 0.0
+foreach item $registers {
+  set total [expr {$total + [lindex $item 2]}]
+}
+set register_mean [expr {$total / [llength $registers]}]
+set late_moved 0
+foreach item $registers {
+  lassign $item iterm net arrival
+  if {$arrival - $register_mean <= $late_register_margin} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  dict for {name arrivals} $leaf_arrivals {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {abs($leaf_mean - $register_mean) > $late_register_margin / 2.0} {
+      continue
+    }
+    set leaf [$block findNet $name]
+    set driver [driver_of $leaf]
+    lassign [[$driver getInst] getLocation] x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance <= $bank_feed_distance && ($best eq "" || $distance < [lindex $best 1])} {
+      set best [list $leaf $distance]
+    }
+  }
+  if {$best eq ""} {
+    puts [format "clock: %s at %.1f ps has no tree net near the mean within reach" [[$iterm getInst] getName] $arrival]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect [lindex $best 0]
+  incr late_moved
+  puts [format "clock: %s moved from %.1f ps to %s" [[$iterm getInst] getName] $arrival [[lindex $best 0] getName]]
+}
+estimate_parasitics -placement
+puts [format "clock: %d late registers moved, mean %.1f ps" $late_moved $register_mean]
+
+
+# root delay
+# The detector front end, the DMA and the AXI4-Lite master are clocked at the insertion-delay cap, so the whole
+# tree is delayed at the clock pin, ahead of the lite_clk phase register, until the mean arrival of the top's
+# registers nears root_clock_mean. The lead that the port constraints then add stays small. Stages go in while
+# the next one, as long as the last, still fits.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set port_net [[$block findBTerm core_clk] getNet]
+set ::clock_tree_built 1
+set slow [lindex $::corners 0]
+set before [mean_clock_arrival core_clk $slow]
+set mean $before
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found pin_x pin_y
+set location [list [expr {$pin_x / double($dbu) + 2.0}] [expr {$pin_y / double($dbu)}]]
+set stage_delay 0.0
+set stages 0
+while {$mean + $stage_delay <= $root_clock_mean && $stages < 16} {
+  set loads [lmap iterm [$port_net getITerms] {get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+  insert_buffer -buffer_cell $root_clock_cell -load_pins $loads -location $location \
+    -buffer_name root_clock_delay_$stages -net_name root_clock_$stages
+  estimate_parasitics -placement
+  set later [mean_clock_arrival core_clk $slow]
+  set stage_delay [expr {$later - $mean}]
+  set mean $later
+  incr stages
+}
+puts [format "clock: %d root stages take the mean register arrival from %.1f to %.1f ps" $stages $before $mean]

@@ -9,10 +9,10 @@ set dont_use_cells {*x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_AS
 set clock_wire_layer M5
 
 # floorplan
-# The top's own cells and SRAMs (14,143 um2) at 52% take 27,198 um2 beside the partitions (33,654 um2). The
+# The top's own cells and SRAMs (14,338 um2) at 52% take 27,573 um2 beside the partitions (35,036 um2). The
 # height holds two lanes, the ingest and two 8 um channels in the west column: 736 rows. The width then gives
-# the area: 5,671 sites, about 1.54:1.
-set core_width 306.234
+# the area: 5,842 sites, about 1.59:1.
+set core_width 315.468
 set core_height 198.72
 set core_margin 1.08
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -45,7 +45,6 @@ set scan_clocks {core_clk}
 set scan_clock_pins {CLK A A1}
 set scan_exclude {u_lite_phase.phase_q* u_core_reset_sync.first_n* u_lite_reset_sync.first_n*}
 set scan_band_height 3.0
-set scan_enable_hold 0
 
 # placement
 set place_density 0.60
@@ -57,12 +56,22 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx12f_ASAP7_75t_R
 set sram_clock_buffer BUFx12f_ASAP7_75t_R
 set bank_clock_lead 40
+# A bank whose nearest tap leads its target by more than the tolerance gets BUFx2 stages in front of its buffer.
+# In the first run at RETURN_DEPTH 20, banks 0, 4 and 6 were tapped 19 to 24 ps ahead and set the flat skew.
+set bank_clock_tolerance 5
+set late_register_margin 35
+set bank_clock_delay_cell BUFx2_ASAP7_75t_R
 set bank_feed_distance 15
 set cts_max_skew 30
 set cts_max_slew 45
 # With partitions over a quarter of the core the tree builder widens every level, the nets into the partitions
 # too, and the net to u_lane0's clock pin then overflowed between the lane's pins. The upper half keeps the rule.
 set cts_options {-apply_ndr half}
+# The tree is delayed at its root until the mean arrival of its registers at the slow corner, by the placement
+# estimate, would pass root_clock_mean. In run top-31 the flat mean came 10 ps above that estimate and the
+# latest pin 35 ps above the flat mean, so 525 ps keeps the latest pin about 25 ps under the 595 ps cap.
+set root_clock_cell BUFx12f_ASAP7_75t_R
+set root_clock_mean 525
 
 # repair
 set setup_margin 10
