@@ -336,7 +336,7 @@ Port                       Dir    Width  Description
 
 Ring requests. Stream 2j is lane j's ``cur`` stream and stream 2j+1 its
 ``lag`` stream. A stream sends at most one request a cycle, and has at most
-``RETURN_DEPTH`` (16) requests whose data it has not yet consumed. Bank is
+``RETURN_DEPTH`` (20) requests whose data it has not yet consumed. Bank is
 word address [3:0] and row is [11:4]. The ring returns the data of each
 request in the order of the requests. Without contention a request on the
 lane's port in cycle t returns on the lane's port in cycle t+6, so the bank

@@ -142,11 +142,23 @@ from 240 to 270 cycles and the frame past the budget. A depth of about 12 or
 more is needed once bank conflicts are added.
 
 Each step of depth costs 128 flops per lane (two streams of 64 bits), so the
-depth moves the lane's size more than any other setting. It is planned at 16
-and may lie between 8 and 32. After the first synthesis it is set to the depth
-that brings the lane nearest 20,000 cells among the depths at which the
-sustained workload (``+test=workload``) and the all-match workload
-(``+test=allmatch``) still meet 2,200 cycles a frame.
+depth moves the lane's size more than any other setting. It may lie between 8
+and 32, and is set to the depth that brings the lane nearest 20,000 cells among
+the depths at which the sustained workload (``+test=workload``) and the
+all-match workload (``+test=allmatch``) still meet 2,200 cycles a frame.
+
+==============  ===========  ======================================
+Depth           Lane cells   Frame cycles (workload, all match)
+==============  ===========  ======================================
+8               17,293
+12              18,196
+16              18,912       1,122, 1,116 (2,064 interleaved)
+20              19,746       1,122, 1,116 (2,064 interleaved)
+24              20,380
+==============  ===========  ======================================
+
+``RETURN_DEPTH`` is therefore 20. The frame cycles are the same at 16 and 20,
+because at 16 a stream already keeps its bank busy (``make measure``).
 
 Flow control and eviction
 -------------------------
@@ -410,14 +422,39 @@ The insertion delay from the engine's clock pin to every flop and SRAM must be
 at most 595 ps at the slow corner, and 714 ps through the ``lite_clk``
 register, with a skew of at most 100 ps, measured flat.
 
+The detector front end, the DMA and the AXI4-Lite master, and the chip's
+divider that gives ``lite_phase``, are balanced to that cap. Their latency at
+the other corners is the 595 ps scaled by the delay of the tree's
+``BUFx12f_ASAP7_75t_R`` (20 ps input slew, 23.04 fF load, mean of rise and
+fall) in the kit's views, not by the engine's own tree, which the root delay
+below moves:
+
+========  ======================  ========================
+Corner    BUFx12f delay           Neighbours' latency
+========  ======================  ========================
+SS        56.25 ps                595.0 ps
+TT        40.90 ps                432.6 ps
+FF        30.85 ps                326.3 ps
+========  ======================  ========================
+
+An engine whose registers are clocked earlier than the neighbours' sees their
+data launched later and must hold its outputs until their edge. The top's tree
+is therefore delayed at its root: a chain of ``BUFx12f`` stages at the clock
+pin, ahead of the ``lite_clk`` phase register and the tree, is lengthened one
+stage at a time while the next stage keeps the mean arrival of the top's
+registers at the slow corner, by the placement estimate, under 525 ps. The
+latest flop or SRAM clock pin must stay at least 15 ps under the cap, so the
+root delay is planned from the spread that the tree leaves above the mean:
+
 ==============================================  =================
 Segment                                         Budget, SS
 ==============================================  =================
-clock pin to partition clock pins (top)         about 250 ps
-partition clock pin to flops and SRAMs          about 250 ps
-top's own sinks, from the clock pin             about 500 ps
-``lite_clk`` sinks in the ingest                about 500 ps
-corners and hold buffers on clock paths         about 95 ps
+root delay at the clock pin                     about 100 ps
+root delay to partition clock pins (top)        about 330 ps (lanes), 380 ps (ingest)
+partition clock pin to flops and SRAMs          about 205 ps (lanes), 155 ps (ingest)
+top's own sinks, from the clock pin             about 535 ps (mean)
+latest sink above the mean                      about 35 ps
+margin to the cap                               at least 15 ps
 cap                                             595 ps (714 lite)
 ==============================================  =================
 
@@ -473,20 +510,66 @@ Port budgets
 
 The engine's ports have the budgets of the specification: 376 ps in and out on
 ``ev_`` (the detector is adjacent), 470 ps on ``res_`` (the DMA is across the
-die) and 850 ps each way on ``csr_``, against ``lite_clk``. That leaves 537 ps
-inside for the event ports, 443 ps for the result ports and 1,004 ps for the
-register ports, after uncertainty. The event and register ports are buffered
-in the strip in front of the ingest, and the result ports are driven from the
-register slice at the east edge.
+die) and 850 ps each way on ``csr_``, against ``lite_clk``. The budgets count
+from the mean clock arrival at the engine's registers, and the neighbours'
+clock comes later by a lead. At a level whose clock pin is reached at P, whose
+registers are clocked at a mean M after the pin, with the neighbours' latency
+N, all at one corner,
+
+    lead = N - P - M
+
+Inputs are launched later by the lead and outputs must hold until the
+neighbours' edge, so each port delay takes the lead on the side where it binds
+and keeps the budget on the other side, which errs on the safe side:
+
+===========  ===============================  ===========================
+Port         ``-max``                         ``-min``
+===========  ===============================  ===========================
+input        budget + max(0, lead)            min(0, lead)
+output       budget + max(0, -lead)           min(0, -lead)
+===========  ===============================  ===========================
+
+M differs by corner and by layout, so the constraints compute the lead in every
+session and corner from the session's own mean arrival
+(``constraints/neighbours.tcl``, ``mean_clock_arrival``). A flat session uses
+the flat mean. With both corners loaded, as in the layout flow, setup takes the
+slow corner's lead and each hold check the corner's lead that binds it. Before
+the tree is built, M is the planned mean. At the top P is zero; for the ingest
+it is the top's planned arrival at the ingest's pins, 380 ps at SS, scaled to
+the corner like N.
+
+``res_tready`` reaches only the result stage's output register and its skid
+entry, at the east pins, so the queue and its clock gates see a registered
+ready. The ingest's ``ev_tready`` register stands in a 5 um strip at the
+ingest's west pins.
+
+``lite_phase`` comes from the chip's divider, launched at N. The phase register
+beside the clock pin is clocked behind the root delay, about 140 ps after the
+pin, and captures one period later, at about 1,081 ps. The budget outside the
+engine is 376 ps, as for the event ports, which leaves about 110 ps for the pin
+wire, setup and uncertainty.
 
 Every partition input and output is registered inside the partition, so a
 partition's part of a port path is one clock-to-output, or one setup, plus the
 wire between the register and the pin. The partition keeps a fixed part of the
 period for that and gives the rest, most of the period, to the top, which
 spends it on the wire between the partitions and the ring stages. The figures
-stand in each partition's constraints (``constraints/pewter_lane.func.sdc``,
-``constraints/pewter_ingest.func.sdc``) and count from the mean clock arrival
-at the partition's registers.
+stand in each partition's constraints and count from the mean clock arrival at
+the partition's registers:
+
+=============  ==================================  ============  ==============
+Level          Ports                               Budget        Lead
+=============  ==================================  ============  ==============
+ingest         ``ev_`` in and out                  456 ps        as above
+ingest         ``csr_`` in and out (``lite_clk``)  930 ps        as above
+ingest         ring, job, band, result, reset      661 ps        none
+ingest         ``lite_rst_n`` (``lite_clk``)       1,602 ps      none
+lane           every port                          661 ps        none
+=============  ==================================  ============  ==============
+
+The ingest's engine-facing budgets are the engine's plus 80 ps for the top's
+port buffer and wire. The other ports meet a top register or another
+partition, both clocked at the same flat mean, so they take no lead.
 
 Two loops between the levels have no spare stage. The result stage's "at least
 four beats free" reaches the ingest through the top's register and the
