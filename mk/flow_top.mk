@@ -25,11 +25,19 @@ power-sources: $(TOP_BUILD)/stamps/floorplan.done scripts/power_sources.tcl
 	  $(call pnr_stage,scripts/power_sources.tcl,$(TOP_BUILD)/logs/power_sources.log)
 
 # Flat checks across the levels read each level's final netlist and parasitics from its own sign-off run,
-# whose folder FLAT_RUN_<level> can name when it ran with --out.
+# whose folder FLAT_RUN_<level> can name when it ran with --out. FLAT_VIEWS can name a hand-off folder
+# instead, whose one netlist holds every level and whose constraints are written for each mode and corner.
 FLAT_REPORTS ?= $(TOP_BUILD)/flat
 $(foreach level,$(TOP_LEVEL) $(TOP_PARTITIONS),$(eval FLAT_RUN_$(level) ?= build/signoff/$(level)))
+ifeq ($(FLAT_VIEWS),)
 flat_levels = $(foreach level,$(TOP_LEVEL) $(TOP_PARTITIONS),$(level) $(FLAT_RUN_$(level))/layout/final.v \
   $(FLAT_RUN_$(level))/parasitics/$(1).spef)
+flat_sdc = constraints/$(TOP_LEVEL).$(1).sdc
+else
+flat_levels = $(foreach level,$(TOP_LEVEL) $(TOP_PARTITIONS),$(level) $(FLAT_VIEWS)/netlist/$(TOP_LEVEL).v \
+  $(FLAT_VIEWS)/spef/$(level).$(1).spef)
+flat_sdc = $(FLAT_VIEWS)/sdc/$(TOP_LEVEL).$(1).$(2).sdc
+endif
 
 .PHONY: flat-timing clock-insertion flat
 flat: flat-timing clock-insertion
@@ -41,7 +49,7 @@ flat-timing:
 	for mode in func shift; do \
 	  for corner in SS FF; do \
 	    levels="$(call flat_levels,SS)"; levels=$${levels//SS.spef/$$corner.spef}; \
-	    LEVELS="$$levels" TOP=$(TOP_LEVEL) MODE=$$mode CORNER=$$corner SDC=constraints/$(TOP_LEVEL).$$mode.sdc \
+	    LEVELS="$$levels" TOP=$(TOP_LEVEL) MODE=$$mode CORNER=$$corner SDC=$(call flat_sdc,$$mode,$$corner) \
 	      REPORTS=$(FLAT_REPORTS) $(call pnr_stage,scripts/flat_timing.tcl,$(FLAT_REPORTS)/flat_$${mode}_$$corner.log) \
 	      || status=1; \
 	  done; \
