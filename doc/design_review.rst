@@ -8,7 +8,10 @@ and the test or run that covers the fix. R1 to R10 were fixed before any RTL
 was written. R11 to R18 were found in the second review, and the
 specification and plan were corrected where a fix is given. R19 to R22 were
 found later by working cases through the plan. R19 and R20 needed no change to
-the design, and R21 and R22 are still open at the top.
+the design. R21 and R22 were closed at the top with the scan-enable tree and the
+root delay. R23 to R33 were found when the changed clock plan (neighbours at
+the cap, root delay, per-corner lead) was reviewed against the requirements
+alone, by working cases through it.
 
 Severity is serious where the case gives a wrong result, a deadlock or a
 missed requirement, and minor where it costs area, margin or a figure.
@@ -213,24 +216,127 @@ missed requirement, and minor where it costs area, margin or a figure.
        the lite domain runs on ``core_clk`` through the test multiplexer
        without the phase register's delay. The functional mode times the lite
        domain through the phase register and the shift mode held ``scan_en``
-       at 1, so no mode checked hold on lite-to-core paths in capture.
+       at 1, so no mode checked hold on lite-to-core paths in capture. Once
+       ``scan_en`` was left free, two scan-enable pins at the routed top
+       (run top-30) missed hold by 9.9 ps at FF, because ``scan_en`` reached
+       them through two cells and hold repair left that net out at the top.
      - serious
      - The shift mode leaves ``scan_en`` free, so capture and shift paths
-       are both timed at 100 MHz. The lane and the ingest meet it. The routed
-       top misses hold by 9.9 ps on two scan-enable pins, which its layout
-       did not repair, and is listed as open.
-     - sign-off ``slack`` in shift mode at every level
+       are both timed at 100 MHz. ``scan_en`` gets a buffered tree from its
+       pin at every level, its input delay counts from the mean clock
+       arrival, and hold repair covers it at the top too.
+     - sign-off ``slack`` in shift mode at SS, TT and FF at every level;
+       ``make flat-timing`` in shift mode (release run)
    * - R22
      - The detector and the DMA are clocked at the insertion-delay cap of
-       595 ps, while the engine's registers arrive at a mean of about 403 ps
+       595 ps, while the engine's registers arrived at a mean of about 403 ps
        flat. An output launched about 100 ps after the engine's edge is then
        sampled by the neighbour's edge of the same cycle, which port delays
-       at the engine's mean arrival with a minimum of 0 do not check.
+       at the engine's mean arrival with a minimum of 0 do not check. A first
+       root delay to a 558 ps mean (run top-31) missed flat setup by 3.0 ps
+       on ``ev_tready`` and left 2.3 ps to the cap.
      - serious
-     - A root delay of seven buffers moved the engine's mean arrival to
-       558 ps and the port constraints took the remaining lead of 66 ps
-       (run top-31), but flat setup then missed by 3.0 ps on the ingest's
-       ``ev_tready`` output, and the layout was not kept. Open. Until it is
-       closed, the integration notes ask the neighbours to balance to the
-       engine's measured insertion delay.
-     - ``runs/top-31.rst``, ``make flat-timing``
+     - The ports are timed against neighbours at the cap in every session
+       and corner, with the lead computed from that session's mean arrival
+       (``constraints/neighbours.tcl``). The tree is delayed at its root to a
+       525 ps register mean by the placement estimate, bank taps are trimmed
+       to within 5 ps, ``res_tready`` is registered at the east pins with a
+       skid entry, and the ingest's ``ev_tready`` register stands at its west
+       pins. Delay on the output paths instead (run top-34) missed flat
+       setup by 5.3 ps and was not kept.
+     - ``runs/top-35.rst``; ``make flat-timing`` and ``make
+       clock-insertion`` (release run)
+   * - R23
+     - The insertion delay to the latest pin is measured with the 5% late
+       derate, so a tree within the cap by the nominal delay can read over
+       it.
+     - minor
+     - None needed in the design. ``make clock-insertion`` reads the late
+       (derated) arrival, which is the pessimistic reading; the plan keeps
+       at least 15 ps under the cap on it.
+     - ``make clock-insertion`` (release run)
+   * - R24
+     - The layout flow loads SS and FF in one session, so one set of port
+       delays must serve both, but the lead differs by corner (about 81 ps at
+       SS and 36 ps for input hold). One figure taken from SS over-repairs
+       output hold at FF; one from FF under-constrains setup at SS.
+     - serious
+     - Setup takes the slow corner's lead, input hold the smallest lead and
+       output hold the largest lead scaled to the fastest corner loaded. The
+       sign-off runs and the flat run load one corner per session and are
+       exact.
+     - sign-off ``slack`` at every level and corner; ``make flat-timing``
+   * - R25
+     - ``lite_phase`` comes from a divider clocked at the cap, but the plan
+       gave it no budget, and a phase register clocked 140 ps after the pin
+       captures it 941 ps later, so it is neither an event port nor a plain
+       input.
+     - serious
+     - The project gives it the event ports' 376 ps outside budget and times
+       it against the neighbours' lead in the functional mode (interface and
+       integration notes).
+     - sign-off ``slack`` of the top; ``make flat-timing``
+   * - R26
+     - The neighbours' own on-chip variation is not in their 595 ps, so
+       their edge may come earlier or later than the constraints assume.
+     - minor
+     - The constraints derate the engine's cells and wires; the neighbours'
+       variation is part of their outside budget, which the integration notes
+       state. It is listed as a weakness in the README.
+     - none; listed
+   * - R27
+     - At FF the engine's mean arrival scaled from SS can exceed the scaled
+       neighbours' latency, giving a negative lead, which a port delay of
+       ``budget + lead`` would turn into a budget smaller than specified.
+     - serious
+     - The lead enters as ``max(0, lead)`` on the binding side and
+       ``min(0, lead)`` on the other, so the budget never shrinks.
+     - sign-off ``slack`` at FF at every level
+   * - R28
+     - The ring banks are clocked ahead of their input registers by taps
+       chosen at SS. The banks' views are typical only, so their 55 ps hold
+       stays the same at FF while the registers' clock-to-output and the
+       banks' lead both shrink, and an input could miss hold there.
+     - serious
+     - None needed in the design: hold is closed at FF in both modes at the
+       top, flat and alone.
+     - sign-off ``slack`` hold at FF; ``make flat-timing`` at FF
+   * - R29
+     - ``RETURN_DEPTH`` 20 adds about 830 cells over 16 for no throughput:
+       the worst frame takes 2,064 cycles at both depths.
+     - minor
+     - None: the plan's sizing rule picks 20, and the depth is the rule's,
+       not the throughput's. The plan records both.
+     - ``make measure`` at 20; ``runs/synth-01.rst`` at 16
+   * - R30
+     - One root stage of ``BUFx12f`` could move the mean by more than the
+       15 ps margin to the cap, so the stage count would be too coarse.
+     - minor
+     - None needed: a stage adds about 12 to 18 ps, and the loop stops
+       before the stage that would pass the target mean.
+     - the tree stage's log in the release run (five stages, 420.5 to
+       512.9 ps)
+   * - R31
+     - With ``scan_en`` free in the shift mode, capture paths are timed at
+       the shift clock's 100 MHz, not at the functional clock, so a capture
+       at speed is not checked.
+     - minor
+     - None: the scan plan captures at the shift clock. At-speed capture is
+       not a requirement and is not offered.
+     - none; stated in the integration notes
+   * - R32
+     - The phase register's clock arrival sets the ``lite_clk`` offset
+       against the ``csr_`` ports, and an offset not listed would fail the
+       sign-off command's clock checks.
+     - minor
+     - The offset is listed with its reason in the top's sign-off
+       configuration, with ``lite_phase`` at input 0 to 376 ps.
+     - sign-off ``clocks`` and ``sdc`` of the top
+   * - R33
+     - The plan's floorplan arithmetic and its text on the lite tree named the
+       outlines and figures of the 16-entry design (a top core of
+       306.234 um, a lite tree "214 ps" later).
+     - minor
+     - The plan was renewed with the outlines at ``RETURN_DEPTH`` 20 and the
+       lite tree's figures of the release run.
+     - ``doc/plan.rst``; ``make check-floorplan``

@@ -7,67 +7,106 @@ edge facing the detector front end and its result output on the east edge
 facing the DMA. This page gives what the chip needs to place, clock, reset,
 power and test an engine. The ports and their behaviour are specified in the
 interface specification (``interface.rst``), and the budgets are derived in
-the plan (``plan.rst``).
+the plan (``plan.rst``). Figures marked with a run come from that run's
+reports, which ``runs/release-1.0.rst`` lists with its commit.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Each level's views are
-written under ``build/LEVEL/final/``, where LEVEL is ``pewter_ttc``,
-``pewter_lane`` or ``pewter_ingest``.
+``make handoff`` writes every view into ``build/handoff/`` from the layouts
+and the sign-off runs that ``make signoff`` made, with a list of the files and
+the commit that built them (``MANIFEST``) and the checks it ran
+(``checks.txt``). It stops with an error when a view is missing, a corner was
+not written or a file fails to read.
 
-=============  ==============================================  ==========================================
-View           File                                            Source
-=============  ==============================================  ==========================================
-GDS            ``build/LEVEL/final/LEVEL.gds``                 ``make pnr-LEVEL``
-LEF            ``build/LEVEL/final/LEVEL.lef``                 ``make views-LEVEL``
-Liberty        ``build/LEVEL/final/LEVEL_{ss,tt,ff}.lib``      ``make views-LEVEL``
-netlist        ``build/signoff/LEVEL/layout/final.v``          the sign-off run of the level
-SPEF           ``build/signoff/LEVEL/parasitics/CORNER.spef``  the sign-off run of the level
-SDC            ``constraints/LEVEL.{func,shift}.sdc``          committed
-=============  ==============================================  ==========================================
+===============  ===========================================  ==============================================
+View             File                                         Content
+===============  ===========================================  ==============================================
+GDS              ``gds/pewter_ttc.gds``                       the engine, both partitions merged into it
+LEF              ``lef/LEVEL.lef``                            abstract of each level
+Liberty          ``lib/LEVEL.{SS,TT,FF}.lib``                 timing model of each level and corner
+netlist          ``netlist/pewter_ttc.v``                     the engine with both partitions, one file
+SPEF             ``spef/LEVEL.{SS,TT,FF}.spef``               each level's parasitics, per corner
+SDC              ``sdc/LEVEL.{func,shift}.{SS,TT,FF}.sdc``    constraints of each level, mode and corner
+===============  ===========================================  ==============================================
 
-The netlist and parasitics are those that sign-off wrote and extracted itself,
-so the flat timing of the chip can use exactly what the engine was signed off
-with. A partition's netlist and SPEF are read with the instance path of each
-copy. The SRAMs are empty cells in the engine's GDS, because the kit has no
-layout for them, and they must be merged from the chip's SRAM library.
+LEVEL is ``pewter_ttc``, ``pewter_lane`` or ``pewter_ingest``.
 
-The engine's Liberty is a timing model of the routed top with its partitions,
-written one corner per session, from the constraints without the ports'
-driving cells, so each corner has its own clock-to-output and no arc carries
-the driver's delay twice. Its figures rest on the SRAMs' typical-only views
-and are estimates.
+- The netlist and parasitics are those that each level's sign-off run wrote
+  and extracted itself. For flat timing, read ``netlist/pewter_ttc.v`` once,
+  the top's SPEF plain and each partition's SPEF with ``read_spef -path`` for
+  every copy (``u_lane0`` to ``u_lane3`` and ``u_ingest``). ``make
+  flat-timing FLAT_VIEWS=build/handoff`` does this from the hand-off folder
+  alone, and ``make handoff`` compares its figures with those of the sign-off
+  run within 1 ps.
+- The SRAMs are empty cells in the GDS, because the kit has no layout for them
+  (``fakeram_256x64``, ``fakeram7_256x32``, ``fakeram7_64x28``). They must be
+  merged from the chip's SRAM library.
+- Each Liberty model is written in a session with only its own corner loaded,
+  from the constraints without the ports' driving cells, so each corner has its
+  own clock-to-output and no arc carries the driver's delay twice. The models
+  of the engine and of the ingest rest on the SRAMs' typical-only views and are
+  estimates.
+- The LEF abstracts block every routing layer that the level uses over its
+  whole outline and keep the pins with their layers. Read them with the kit's
+  technology LEF.
+- The constraints read without the sign-off command's helper script. Each
+  port delay is written as a number counted from the clock's edge at the
+  engine's clock pin, with the source latency included: the budget plus, for
+  an input, or less, for an output, the clock arrival at the register that the
+  budget counts from in that corner, resolved once the tree was built. Each
+  file states those arrivals and the neighbours' latency in its corner.
+  ``make handoff`` times the hand-off netlist with each file, corner by corner,
+  and compares the slack at every port with that of the committed constraints.
+  Where a port's slack under the plain number differs from its slack under the
+  committed constraint in the same session, the number is set so that the port
+  keeps the committed slack, and the file says so. In the first full build
+  this was needed for none of the partitions' ports and for 114 of the engine's
+  258 ports, by up to 58.9 ps at SS, in every case towards a tighter budget:
+  the flat timer reads the reference register's arrival with clock
+  reconvergence pessimism removed against each launching register, which one
+  number per port cannot hold. Why the partitions' sessions show no such
+  difference was not traced.
 
 Clock
 -----
 
 ``core_clk`` runs at 1.0625 GHz (941 ps) from the chip clock. It enters on the
-west edge, in the channel north of the ingest.
+west edge, in the channel north of the ingest, on M4.
 
-=====================================  =====================================
+=====================================  =======================================
 Item                                   Value
-=====================================  =====================================
+=====================================  =======================================
 insertion delay to every sink, SS      at most 595 ps
 insertion through ``lite_clk``, SS     at most 714 ps
 skew                                   at most 100 ps
 uncertainty                            28 ps setup, 8 ps hold
-=====================================  =====================================
+derate                                 5% early and late on cells and nets
+=====================================  =======================================
 
-The detector front end and the DMA must be balanced to the engine's own
-insertion delay, because the port budgets below count from the mean clock
-arrival at the engine's port registers. The measured insertion delay of each
-corner is in the README's table of targets and results and in the run records
-in ``runs/``, and the chip's clock tree takes it from there.
+The measured insertion delay and skew, flat, are in the README's table of
+targets and results, from ``make clock-insertion`` in the release run.
 
-Note that the constraints do not yet time the ports against neighbours clocked
-at the 595 ps cap itself. The engine's registers arrive at a mean of 389 ps
-(403 ps flat) at the slow corner, so such a neighbour's edge is about 200 ps
-later than the budgets assume, and an output that changes soon after the
-engine's edge would be sampled in the same cycle. Run top-31 delayed the
-engine's tree at its root to close that gap and missed flat setup by 3 ps (see
-``runs/top-31.rst``), so until it is closed the neighbours must be balanced to
-the engine's measured insertion and not to the cap.
+The detector front end, the DMA, the AXI4-Lite master and the chip's divider
+that drives ``lite_phase`` are clocked at the insertion-delay cap: 595 ps from
+the chip's clock edge at SS. The engine's constraints time every ``ev_``,
+``res_`` and ``csr_`` port and ``lite_phase`` against such neighbours at every
+corner, with their latency at TT and FF scaled from the 595 ps by the delay of
+the kit's ``BUFx12f_ASAP7_75t_R``:
+
+========  ======================
+Corner    Neighbours' latency
+========  ======================
+SS        595.0 ps
+TT        432.6 ps
+FF        326.3 ps
+========  ======================
+
+The neighbours need not follow the engine's own insertion delay. What the
+engine's ports need from them is the outside budget below, counted from the
+neighbours' own clock edge, with that edge at the latency above. The
+neighbours' own on-chip variation is part of their budget: the engine's
+constraints derate only the engine's cells and wires.
 
 ==============  ==========  ===============  ========================================
 Ports           Edge        Clock            Outside budget, each way
@@ -75,8 +114,14 @@ Ports           Edge        Clock            Outside budget, each way
 ``ev_``         west        core_clk         376 ps
 ``res_``        east        core_clk         470 ps
 ``csr_``        west        lite_clk         850 ps
-``lite_phase``  west        core_clk         in ``constraints/pewter_ttc.func.sdc``
+``lite_phase``  west        core_clk         376 ps (the project's own, see below)
 ==============  ==========  ===============  ========================================
+
+To meet these with the neighbours at the cap, the engine's tree is delayed at
+its clock pin by a chain of buffers, so that its registers are clocked close
+to the neighbours. The remaining lead of the neighbours' clock over the
+engine's mean register arrival is computed in every session and corner by the
+constraints, and is written out as a number in each hand-off SDC.
 
 AXI4-Lite clock phase
 ---------------------
@@ -84,13 +129,23 @@ AXI4-Lite clock phase
 The engine makes its own ``lite_clk`` at 531.25 MHz by registering
 ``lite_phase`` on ``core_clk``, and the rising edge of ``lite_clk`` follows
 the ``core_clk`` edge at which ``lite_phase`` was sampled high. The chip must
-drive ``lite_phase`` from a ``core_clk`` register that toggles on every cycle
-and is high in the cycle that ends at each rising edge of the AXI4-Lite
-master's clock, so that both sides of the ``csr_`` interface share one phase.
-That register is the inverse of the master's clock, one ``core_clk`` cycle
-ahead of it. A plain copy of the master's clock puts ``lite_clk`` in the
-opposite phase, which the interface specification rules out (Clocks and
-resets).
+drive ``lite_phase`` from a ``core_clk`` register of its divider that toggles
+on every cycle and is high in the cycle that ends at each rising edge of the
+AXI4-Lite master's clock, so that both sides of the ``csr_`` interface share
+one phase. That register is the inverse of the master's clock, one
+``core_clk`` cycle ahead of it. A plain copy of the master's clock puts
+``lite_clk`` in the opposite phase, which the interface specification rules
+out (Clocks and resets).
+
+The divider is clocked like the other neighbours, at the cap. The phase
+register stands beside the clock pin behind the root delay, so it is clocked
+earlier than the divider, and the divider's output is captured one
+``core_clk`` period after its launch. The project gives ``lite_phase`` the
+event ports' outside budget of 376 ps: the divider's clock-to-output and wire
+to the engine's pin may take up to 376 ps after its clock edge. The
+constraints time it with the neighbours' lead in each corner, in the
+functional mode.
+
 ``lite_phase`` must keep toggling whenever the registers are used or
 ``lite_rst_n`` is asserted, and through a core reset. It needs no reset, and
 ``lite_clk`` is valid one cycle after ``lite_phase`` starts to toggle.
@@ -101,15 +156,19 @@ Resets
 Both resets are asserted low and asynchronous at the pins, and are synchronized
 inside. They may be asserted together or apart, in any order.
 
-==============  =====================================================================
-Reset           Sequence
-==============  =====================================================================
-``core_rst_n``  assert for at least 16 ``core_clk`` cycles with ``core_clk`` running.
-                After release the engine clears its memories, and ``ev_tready`` rises
-                and ``STATUS.READY`` is set when it has finished.
-``lite_rst_n``  assert for at least 8 ``lite_clk`` cycles with ``lite_phase``
-                toggling. The core keeps running.
-==============  =====================================================================
+==============  =========================  ===============================================
+Reset           Minimum length             Clears
+==============  =========================  ===============================================
+``core_rst_n``  16 ``core_clk`` cycles,    the ingest, the lanes, the ring control and the
+                ``core_clk`` running       result stage; frame numbering restarts at 0.
+                                           After release the engine clears its memories in
+                                           256 cycles with ``ev_tready`` and ``res_tvalid``
+                                           low, then raises ``ev_tready`` and sets
+                                           ``STATUS.READY``.
+``lite_rst_n``  8 ``lite_clk`` cycles      ``WINDOW`` and ``SCRATCH`` to their reset values,
+                (16 ``core_clk``), with    and a register request in progress. The core
+                ``lite_phase`` toggling    keeps running.
+==============  =========================  ===============================================
 
 The detector front end must hold its frame until ``ev_tready`` rises after a
 core reset. A result record in progress is lost in a core reset, so the DMA
@@ -118,76 +177,89 @@ must drop a partial record when the engine's core reset is asserted.
 Power
 -----
 
-The engine's grid runs on M8 and M9, and the chip feeds it at bump sites along
-the engine's M9 straps. The planned bump pitch is 30 um per rail over the ring
-and 50 um elsewhere, and the pitch that the first IR analysis settles is
-recorded in ``runs/``. The static drop limit of 3% per rail is the engine's
-from its bumps inward, shared as 2.5% for the top's grid and 0.5% inside each
-partition. Drop in the package and the chip's bump network comes on top of it.
+The engine's grid runs on M8 and M9, straps of 1.6 um at a 21.6 um pitch on
+both, over M7 straps of 0.544 um at 10.8 um and M5 and M6 straps at 5.4 um.
+The chip feeds it at bump sites on the M9 straps: 30 um apart per rail over
+the ring (x from 106.1 to 211.5 um) and 50 um elsewhere, 74 VDD and 73 VSS
+sites in all (``signoff/pewter_ttc.power.toml``, written by ``make
+power-sources`` from the top's floorplan). The static drop limit of 3% per
+rail is the engine's from its bumps inward, shared as 2.5% for the top's grid
+and 0.5% inside each partition. Drop in the package and the chip's bump network
+comes on top of it. The partitions take their supply on their M6 straps, which
+the top reaches from M7.
 
-=================================  =============
-Load                               Power, mW
-=================================  =============
-16 ring banks (256x64)             80
-8 band SRAMs (256x32)              24
-2 region-sum SRAMs (64x28)         2
-SRAMs, full rate, for analysis     106
-=================================  =============
+====================================  =============
+SRAM power assumed                    mW
+====================================  =============
+16 ring banks (256x64), 5 each        80
+8 band SRAMs (256x32), 3 each         24
+2 region-sum SRAMs (64x28), 1 each    2
+total, at full rate                   106
+====================================  =============
 
-The logic's power comes from the sustained workload's activity and is
-recorded with the sign-off run of each level in ``runs/``.
+The SRAMs' power is assumed, since their views give none. The logic's power
+comes from the sustained workload's activity in the sign-off run of each
+level; the figures and the drops measured are in the README's table.
 
 Layers and edges
 ----------------
 
-The engine routes signals on M1 to M7 and uses M8 and M9 for power alone, so
-the chip must not route across the engine below M8. Its pins are on M4 and M6
-on the west and east edges.
+The engine routes signals on M2 to M7 and uses M8 and M9 for power alone, so
+the chip must not route across the engine below M8. The die is 317.628 x
+200.88 um. Its pins, from the routed top:
 
-=======================================  =====  ====================================
-Pins                                     Edge   Position
-=======================================  =====  ====================================
-``core_clk``, resets, ``lite_phase``     west   channel north of the ingest
-``ev_``, ``csr_``                        west   in front of the ingest
-``scan_en``, ``scan_mode``, scan chains  west   channel south of the ingest
-``res_``                                 east   in front of the result stage
-=======================================  =====  ====================================
+=======================================  =====  ==========  ========================
+Pins                                     Edge   Layers      Span, um from the south
+=======================================  =====  ==========  ========================
+``core_clk``, ``core_rst_n``             west   M4, M6      116.4 to 117.2
+``lite_phase``, ``lite_rst_n``           west   M4          116.4 to 116.9
+``ev_`` (75)                             west   M4, M6      87.3 to 97.2
+``csr_`` (98)                            west   M4, M6      88.3 to 113.9
+``scan_`` (14)                           west   M4, M6      77.8 to 84.8
+``res_`` (67)                            east   M4, M6      77.8 to 121.5
+=======================================  =====  ==========  ========================
 
 Partitions
 ----------
 
 The top instantiates four copies of ``pewter_lane`` and one of
-``pewter_ingest`` as hard blocks. Each has its own abstract (LEF) and timing
-models at SS, TT and FF, and routes on M1 to M6 with its supply pins on its M6
-straps. The abstract blocks M1 to M6 over the whole outline and keeps the pins
-and their layers. The lane has one abstract for all four copies: the west
-lanes are placed R0 and MX, the east lanes MY and R180, so that the ring ports
-always face the ring.
-
-The timing models give the partitions' clock insertion as measured on their
-routed layouts. A model written from a layout before routing has a different
-insertion, and the top must be balanced to the routed one.
+``pewter_ingest`` as hard blocks. Each has its own abstract and timing models
+at SS, TT and FF, and routes on M1 to M6 with its supply pins on its M6 straps.
+The lane has one abstract for all four copies: the west lanes are placed R0
+and MX, the east lanes MY and R180, so that the ring ports always face the
+ring. A partition's timing models give its clock insertion as measured on its
+routed layout; a top balanced to a model written before routing would differ.
 
 Scan
 ----
 
-Scan runs in the ``shift`` mode, with ``scan_mode`` and ``scan_en`` at 1 and
-``core_clk`` at 100 MHz. ``core_clk`` then also clocks the AXI4-Lite domain
-through a test multiplexer, and the reset synchronizers are held inactive.
-Each of the six chains runs from ``scan_in[i]`` to ``scan_out[i]`` and stays
-within one level:
+Scan runs in the ``shift`` mode, with ``scan_mode`` at 1 and ``core_clk`` at
+100 MHz. ``core_clk`` then also clocks the AXI4-Lite domain through a test
+multiplexer, and the reset synchronizers are held inactive. ``scan_en`` is 1
+in shift and 0 in capture; the shift mode's constraints leave it free, so both
+shift and capture paths are timed. Each of the six chains runs from
+``scan_in[i]`` to ``scan_out[i]`` and stays within one level. Lengths are the
+stitched layouts' (the stitch step's log in the release run):
 
-=======  =================  ====================================
-Chain    Level              Flops (first synthesis, before scan)
-=======  =================  ====================================
-0        top                6,398
-1        ``u_ingest``       2,927
-2 to 5   ``u_lane0`` to 3   5,984 each
-=======  =================  ====================================
+=======  =================  ========  ==============
+Chain    Level              Flops     Lockup latches
+=======  =================  ========  ==============
+0        top                6,804     0
+1        ``u_ingest``       2,941     1
+2 to 5   ``u_lane0`` to 3   6,717     0
+=======  =================  ========  ==============
 
-The final chain lengths are those of the stitched layout and are recorded in
-``runs/``. The shift ports have a budget of 4 ns each way at the 10 ns shift
+``make scan-flush`` shifts a pattern through every chain of the routed
+netlists. The shift ports have a budget of 4 ns each way at the 10 ns shift
 clock (``constraints/pewter_ttc.shift.sdc``). Test power and heat during shift
 can exceed those of functional operation (Thermal-safe Test Scheduling for
 3D-Stacked SOC, section I), so the chip's test schedule decides which of the
 four engines shift at the same time.
+
+Open items
+----------
+
+The items that are open at the release are listed in the README under
+"Closed and open", with their best figures. The figures that rest on the
+SRAMs' typical-only views (paths into and out of the SRAMs, the engine's and
+ingest's timing models) are estimates.

@@ -381,6 +381,64 @@ third of the lane's cells are flops (0.29 um\ :sup:`2` for a ``DFFHQNx1``).
 The ingest is under half its planned count and the top 20% over, before the
 hold buffers at the bank inputs. The outline joins the limits at RTL freeze.
 
+Final floorplan
+~~~~~~~~~~~~~~~
+
+With ``RETURN_DEPTH`` at 20 the outlines were sized again by the same rule
+from the synthesized netlists of the release run (``runs/release-1.0.rst``).
+The cell counts are synthesis's, before scan, the tree and repair; the
+utilization is the floorplan check's (``make check-floorplan``).
+
+=========  =======  ==========  ==================  ============================  ==========  ========
+Level      Cells    Registers   Die, um             Core, um                      Die, um2    Util.
+=========  =======  ==========  ==================  ============================  ==========  ========
+lane       19,748   6,717       104.976 x 76.14     103.896 x 75.06               7,992.9     54.2%
+ingest     8,545    2,941       100.44 x 30.51      99.36 x 29.43                 3,064.4     55.0%
+top        19,242   6,804       317.628 x 200.88    315.468 x 198.72 (1.59:1)     63,805.1    52.7%
+=========  =======  ==========  ==================  ============================  ==========  ========
+
+The register counts are the scan chains' lengths in the stitched layouts. The
+die areas meet the goals of 8,200, 3,150 and 65,500 um\ :sup:`2`.
+
+- West column, from north to south: ``u_lane0`` (R0) at y 122.06 um,
+  ``u_ingest`` (R0) at x 4.56, y 85.44 um behind the 5 um port strip, and
+  ``u_lane1`` (MX) at y 1.12 um. The channel north of the ingest is 6.1 um
+  and holds the clock pin's root delay and the reset registers; the channel
+  south of it is a plain 8.2 um channel with the scan pins.
+- Ring: 16 banks in four columns of four from x 112.97 to 206.15 um, with the
+  crossbar channels between the column pairs. The west lanes' ring edge is
+  6.9 um from the first bank column, and the last column is 5.3 um from the
+  east lanes.
+- East column: ``u_lane2`` (MY) at x 211.46 um, y 122.06 um, the result stage
+  between the east lanes (a 44.8 um gap that holds it), and ``u_lane3`` (R180)
+  at y 1.12 um.
+- Pins: ``core_clk``, resets and ``lite_phase`` on the west edge at y 116.4 to
+  117.2 um; ``ev_`` and ``csr_`` at y 87.3 to 113.9 um in front of the
+  ingest; scan at y 77.8 to 84.8 um; ``res_`` on the east edge at y 77.8 to
+  121.5 um; all on M4 and M6.
+- Layers: signals on M2 to M7 at the top and M1 to M6 in the partitions; the
+  clock on M4 to M7 with its wires estimated on M5; power on M8 and M9 straps
+  of 1.6 um at 21.6 um, M7 at 10.8 um and M5 and M6 at 5.4 um.
+
+Corrected planned sizes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The first plan's counts were estimates before any RTL. With the depth set by
+the rule, the lane lies at its plan, and the other two levels stay off it for
+reasons of their structure; nothing was added or removed to move a count.
+
+=========  ========  =========  ============================================================
+Level      Planned   Corrected  Reason
+=========  ========  =========  ============================================================
+lane       20,000    19,748     the depth rule's own target
+ingest     18,000    8,545      the frame's region sums are kept in the two 64x28 SRAMs and
+                                the packer reads them from there, and the directory has 34
+                                entries, so the ingest needs 2,941 registers
+top        15,000    19,242     6,804 registers: the 16 bank interfaces (2,384), the eight
+                                streams' request queues (2,048) and return registers
+                                (1,560) at depth 20, and the result stage (533)
+=========  ========  =========  ============================================================
+
 Placement
 ~~~~~~~~~
 
@@ -472,9 +530,25 @@ same time. The flat skew of that run, banks included, is 65.6 ps.
 
 The ``lite_clk`` sinks are balanced to the ``core_clk`` sinks of the ingest,
 not to the 714 ps cap, because 137 status and counter bits pass from
-``core_clk`` registers to the AXI4-Lite read path. A lite tree 214 ps later
-than the core tree would need that much extra data delay on each bit for hold.
-The path to the phase register is short, so the lite tree has room to match.
+``core_clk`` registers to the AXI4-Lite read path. A lite tree clocked much
+later than the core tree would need that much extra data delay on each bit for
+hold. The path to the phase register is short, so the lite tree has room to
+match.
+
+Measured flat at SS on the release run's layouts (``make clock-insertion``):
+
+==========  ======  ====================  ==========  ==================  =========
+Clock       Pins    Latest                Mean        Earliest            Skew
+==========  ======  ====================  ==========  ==================  =========
+core_clk    36,498  564.5 ps (cap 595)    516.6 ps    487.4 ps (bank 1)   77.2 ps
+lite_clk    144     535.9 ps (cap 714)    529.8 ps    526.7 ps            9.2 ps
+==========  ======  ====================  ==========  ==================  =========
+
+The latest ``core_clk`` pin is a return register of stream 7 in the ring,
+30.5 ps under the cap, against the 15 ps that the budget above keeps. The
+tree stage put five root stages in, which took the top's mean register arrival
+by the placement estimate from 420.5 to 512.9 ps, and the neighbours' lead in
+the top's layout session was then 80.6 ps for setup at SS.
 
 Power grid
 ----------

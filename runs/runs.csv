@@ -49,3 +49,6 @@ top-30,pewter_ttc,finish,61.0,0.0,10.6,0,0,5181,top-06.rst,ring 0.432 um east; w
 synth-01,all,synth,,,,,,,synth-01.rst,cell counts per level; RETURN_DEPTH 8 to 24 measured on the lane; 20 is nearest 20000 and was not adopted in this pass
 top-31,pewter_ttc,finish,-1.0,-1.0,10.9,0,0,,top-31.rst,root delay 7 stages and neighbours' lead; flat SS setup -3.0 on ev_tready and insertion 592.7 skew 87.2; not kept (top-30 restored)
 top-32,pewter_ttc,signoff,65.3,0,-9.9,0,0,5182,top-31.rst,whole sign-off of top-30 with scan_en free in shift mode: hold misses 9.9 ps on two scan-enable pins (open); record renewed
+top-33,pewter_ttc,finish,48.0,0.0,8.1,0,,,top-35.rst,RETURN_DEPTH 20; root delay 5 stages to a 513 ps mean; bank tolerance 8 ps; flat SS setup +27.3 hold +24.0; insertion 575.1 skew 102.9 (over 100)
+top-34,pewter_ttc,finish,29.3,0.0,,0,,,top-35.rst,no root delay; lead 158.6 ps on the output paths; flat SS setup -5.3 on res_tdata[7]; not kept
+top-35,pewter_ttc,finish,,,,,,,top-35.rst,bank tolerance 5 ps; flat SS +27.3/+18.2 FF +209.8/+7.1; insertion 561.0 skew 78.7; kept (595a00b)
