@@ -15,30 +15,30 @@ pewter_ingest,timed_endpoints,15422
 pewter_ingest,wire_length_um,54515.7
 pewter_lane,bench_allmatch_frame_cycles,1116
 pewter_lane,bench_frame_cycles,1122
-pewter_lane,cell_area_um2,4091.64
-pewter_lane,core_area_um2,7457.96
-pewter_lane,die_area_um2,7647.5
+pewter_lane,cell_area_um2,4332.72
+pewter_lane,core_area_um2,7798.43
+pewter_lane,die_area_um2,7992.87
 pewter_lane,excepted_endpoints,0
 pewter_lane,exceptions,1
-pewter_lane,hold_slack_ns,0.010145
+pewter_lane,hold_slack_ns,0.010317
 pewter_lane,period_ns,0.941
-pewter_lane,power_mw,17.4841
-pewter_lane,setup_slack_ns,0.043305
-pewter_lane,synth_cells,18912
-pewter_lane,timed_endpoints,31995
-pewter_lane,wire_length_um,165672
+pewter_lane,power_mw,17.3959
+pewter_lane,setup_slack_ns,0.031168
+pewter_lane,synth_cells,19746
+pewter_lane,timed_endpoints,34449
+pewter_lane,wire_length_um,177240
 pewter_ttc,bench_allmatch_frame_cycles,1116
 pewter_ttc,bench_frame_cycles,1122
-pewter_ttc,cell_area_um2,5181.45
-pewter_ttc,core_area_um2,60854.8
-pewter_ttc,die_area_um2,61950.2
+pewter_ttc,cell_area_um2,5346.68
+pewter_ttc,core_area_um2,62689.8
+pewter_ttc,die_area_um2,63805.1
 pewter_ttc,excepted_endpoints,8
 pewter_ttc,exceptions,7
-pewter_ttc,hold_slack_ns,-0.009866
+pewter_ttc,hold_slack_ns,0.010151
 pewter_ttc,max_delays_ns,0.941
 pewter_ttc,period_ns,0.941
-pewter_ttc,power_mw,218.676
-pewter_ttc,setup_slack_ns,0.065326
-pewter_ttc,synth_cells,18434
-pewter_ttc,timed_endpoints,36920
-pewter_ttc,wire_length_um,415725
+pewter_ttc,power_mw,218.618
+pewter_ttc,setup_slack_ns,0.03815
+pewter_ttc,synth_cells,19221
+pewter_ttc,timed_endpoints,39058
+pewter_ttc,wire_length_um,416120
