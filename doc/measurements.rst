@@ -11,9 +11,10 @@ engine's ports. ``make measure`` repeats every run below and writes a summary
 to ``build/measure/summary.txt``. ``make ring-measure`` writes the ring
 testbench's tables to ``build/ring/measure.txt``.
 
-The figures below were measured with ``RETURN_DEPTH`` at 20 and the result
-stage that preceded its rework. They are to be renewed, with the commit of each
-run in place of ``COMMIT``.
+The figures below were measured with ``RETURN_DEPTH`` at 20 at commit
+19f7a85, the release 1.0 commit, by ``make measure`` from an empty build
+folder; its summary (``build/measure/summary.txt``) gave every figure on this
+page. The RTL at that commit is the frozen RTL of 78b8634.
 
 Runs
 ----
@@ -21,10 +22,10 @@ Runs
 ==========  ===========================  =======================================================  ====  ==========
 Run         Make target                  Plusargs                                                 Seed  Commit
 ==========  ===========================  =======================================================  ====  ==========
-ring        ``make ring-measure``        none (100,000 cycles of mixed contention)                1     ``COMMIT``
-workload    ``make measure-workload``    ``+test=workload +seed=1 +period_ns=0.941``              1     ``COMMIT``
-allmatch    ``make measure-allmatch``    ``+test=allmatch +seed=1 +period_ns=0.941``              1     ``COMMIT``
-window_end  ``make measure-window_end``  ``+test=workload +window=20 +seed=1 +period_ns=0.941``   1     ``COMMIT``
+ring        ``make ring-measure``        none (100,000 cycles of mixed contention)                1     19f7a85
+workload    ``make measure-workload``    ``+test=workload +seed=1 +period_ns=0.941``              1     19f7a85
+allmatch    ``make measure-allmatch``    ``+test=allmatch +seed=1 +period_ns=0.941``              1     19f7a85
+window_end  ``make measure-window_end``  ``+test=workload +window=20 +seed=1 +period_ns=0.941``   1     19f7a85
 ==========  ===========================  =======================================================  ====  ==========
 
 ``make measure`` runs all four. The seeds are set by ``RING_SEED`` and
