@@ -15,7 +15,8 @@ signoff-levels: pnr-pewter_lane pnr-pewter_ingest pnr-pewter_ttc
 	exit $$status
 
 # Each own check runs, and the target fails if any of them failed.
-OWN_CHECKS := ring-latency xcheck scan-flush flat-timing clock-insertion vt-share check-floorplan
+OWN_CHECKS := ring-latency xcheck scan-flush flat-timing clock-insertion vt-share check-floorplan \
+  check-floorplan-pewter_ttc
 own-checks: signoff-levels
 	$(MAKE) -k $(OWN_CHECKS)
 
