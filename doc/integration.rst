@@ -62,11 +62,21 @@ LEVEL is ``pewter_ttc``, ``pewter_lane`` or ``pewter_ingest``.
   committed constraint in the same session, the number is set so that the port
   keeps the committed slack, and the file says so. In the first full build
   this was needed for none of the partitions' ports and for 114 of the engine's
-  258 ports, by up to 58.9 ps at SS, in every case towards a tighter budget:
-  the flat timer reads the reference register's arrival with clock
-  reconvergence pessimism removed against each launching register, which one
-  number per port cannot hold. Why the partitions' sessions show no such
-  difference was not traced.
+  258 ports, by up to 58.9 ps at SS, in every case towards a tighter budget.
+  The 114 are exactly the engine's outputs. Run ``ports-01``
+  (``runs/ports-01.rst``) traced the cause: the layout tool's timer, which
+  times the engine flat, reads an output's reference register as the capture
+  clock (its early arrival for setup, its late arrival for hold, with the clock
+  reconvergence credit against the launching register), while OpenROAD's
+  timer, which times the partitions as the sign-off command does, reads the
+  late arrival for setup and the early one for hold, with no credit. The
+  numbers are written the second way, so only the engine's outputs moved, by
+  the reference register's late less early arrival less the credit (518.12 -
+  439.57 - 19.64 = 58.91 ps for ``core_clk`` at SS). The engine's files keep
+  the capture reading. The partitions' files, like their sign-off, carry
+  OpenROAD's reading, up to 28 ps looser at the lane's outputs at SS than the
+  capture reading; every path across a partition's edge is timed at the top
+  and flat, where it passes.
 
 Clock
 -----

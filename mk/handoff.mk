@@ -61,3 +61,25 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
 
 handoff-timing: $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_WORK)/$(level).$(mode).$(corner).handoff.txt)))
+
+# How each timer reads a port delay that counts from a reference register (runs/ports-01.rst): the lane in
+# both timers that the hand-off checks use, the engine in the layout tool, each with its committed
+# constraints at SS from the hand-off folder's netlist and parasitics. Needs make handoff first.
+PORT_TRACE := $(HANDOFF_WORK)/port-trace
+PORT_TRACE_PORTS_pewter_lane := band_valid job_busy
+PORT_TRACE_PORTS_pewter_ttc := res_tdata[0] ev_tready csr_rdata[0]
+# $(1) level, $(2) timer (layout or openroad)
+port_trace_session = $(call handoff_env,$(1),func,SS) SDC=constraints/$(1).func.sdc \
+  WRITE_SDC=$(PORT_TRACE)/$(1).$(2).sdc RECORD=$(PORT_TRACE)/$(1).$(2).txt TRACE=$(PORT_TRACE)/$(1).$(2).rpt TRACE_PORTS="$(PORT_TRACE_PORTS_$(1))" \
+  $(if $(filter layout,$(2)),$(call pnr_stage,scripts/port_reference_trace.tcl,$(PORT_TRACE)/$(1).$(2).log), \
+    openroad -no_splash -exit -threads $(HANDOFF_THREADS) scripts/port_reference_trace.tcl > $(PORT_TRACE)/$(1).$(2).log 2>&1)
+
+.PHONY: port-reference-trace
+port-reference-trace:
+	@test -e $(HANDOFF)/MANIFEST || { echo "port-reference-trace: no hand-off views in $(HANDOFF); run make handoff"; exit 1; }
+	@rm -rf $(PORT_TRACE) && mkdir -p $(PORT_TRACE)
+	$(call port_trace_session,pewter_lane,layout)
+	$(call port_trace_session,pewter_lane,openroad)
+	$(call port_trace_session,$(TOP_LEVEL),layout)
+	$(or $(PYTHON_EXE),python3) scripts/port_reference_trace.py $(PORT_TRACE)/pewter_lane.layout.rpt \
+	  $(PORT_TRACE)/pewter_lane.openroad.rpt $(PORT_TRACE)/$(TOP_LEVEL).layout.rpt | tee $(PORT_TRACE)/summary.txt

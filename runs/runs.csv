@@ -54,3 +54,4 @@ top-34,pewter_ttc,finish,29.3,0.0,,0,,,top-35.rst,no root delay; lead 158.6 ps o
 top-35,pewter_ttc,finish,,,,,,,top-35.rst,bank tolerance 5 ps; flat SS +27.3/+18.2 FF +209.8/+7.1; insertion 561.0 skew 78.7; kept (595a00b)
 build-01,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.0.rst,first full build at RETURN_DEPTH 20 (28f4182 to 500bff7): lane and top FAIL on record only, top also on the stale pending row; ingest PASS; own checks and hand-off pass
 release-1.0,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.0.rst,make signoff from an empty build at 19f7a85: SIGNOFF PASS lane (31.2/10.3) ingest (69.3/6.3) top (38.2/10.2); flat func SS +30.9/+20.6 FF +214.0/+10.2; insertion 564.5 skew 77.2; hand-off within 0.05 ps
+ports-01,pewter_ttc,handoff,,,,,,,ports-01.rst,output port delays against a reference register: layout tool reads early arrival less CRPR for setup (capture); OpenROAD reads late arrival; 58.91 ps = 518.12 - 439.57 - 19.64 explains the 114 adjusted outputs
