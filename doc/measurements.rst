@@ -12,9 +12,11 @@ to ``build/measure/summary.txt``. ``make ring-measure`` writes the ring
 testbench's tables to ``build/ring/measure.txt``.
 
 The figures below were measured with ``RETURN_DEPTH`` at 20 at commit
-19f7a85, the release 1.0 commit, by ``make measure`` from an empty build
-folder; its summary (``build/measure/summary.txt``) gave every figure on this
-page. The RTL at that commit is the frozen RTL of 78b8634.
+ae73958, the release 1.0 commit, by ``make measure`` in the work tree of the
+release run (``runs/release-1.0.rst``), whose build folder started empty; its
+summary (``build/measure/summary.txt``) gave every figure on this page, and
+equals line for line the summary of ``make measure`` at 19f7a85 (run
+``build-02``). The RTL at both commits is the frozen RTL of 78b8634.
 
 Runs
 ----
@@ -22,10 +24,10 @@ Runs
 ==========  ===========================  =======================================================  ====  ==========
 Run         Make target                  Plusargs                                                 Seed  Commit
 ==========  ===========================  =======================================================  ====  ==========
-ring        ``make ring-measure``        none (100,000 cycles of mixed contention)                1     19f7a85
-workload    ``make measure-workload``    ``+test=workload +seed=1 +period_ns=0.941``              1     19f7a85
-allmatch    ``make measure-allmatch``    ``+test=allmatch +seed=1 +period_ns=0.941``              1     19f7a85
-window_end  ``make measure-window_end``  ``+test=workload +window=20 +seed=1 +period_ns=0.941``   1     19f7a85
+ring        ``make ring-measure``        none (100,000 cycles of mixed contention)                1     ae73958
+workload    ``make measure-workload``    ``+test=workload +seed=1 +period_ns=0.941``              1     ae73958
+allmatch    ``make measure-allmatch``    ``+test=allmatch +seed=1 +period_ns=0.941``              1     ae73958
+window_end  ``make measure-window_end``  ``+test=workload +window=20 +seed=1 +period_ns=0.941``   1     ae73958
 ==========  ===========================  =======================================================  ====  ==========
 
 ``make measure`` runs all four. The seeds are set by ``RING_SEED`` and

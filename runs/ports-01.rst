@@ -5,16 +5,16 @@ Question
 --------
 
 The hand-off constraints write every port delay as a number: the budget plus (inputs) or less (outputs)
-the clock arrival at the register that the committed constraints count from (``-reference_pin``). In
-run ``release-1.0`` the numbers left 114 of the engine's 258 ports with more slack than the committed
-constraints gave them in the flat session, by up to 58.9 ps at SS, while no port of either partition
-moved. ``scripts/handoff_views.py adjust`` had set the 114 delays from the slack, and the cause was not
-traced. This run traces it.
+the clock arrival at the register that the committed constraints count from (``-reference_pin``). In run
+``build-02`` (commit 19f7a85; the same views came out of run ``release-1.0``) the numbers left 114 of
+the engine's 258 ports with more slack than the committed constraints gave them in the flat session, by
+up to 58.9 ps at SS, while no port of either partition moved. ``scripts/handoff_views.py adjust`` had
+set the 114 delays from the slack, and the cause was not traced. This run traces it.
 
 Run
 ---
 
-``make port-reference-trace`` on the hand-off views of run ``release-1.0`` (commit 19f7a85), at SS in the
+``make port-reference-trace`` on the hand-off views of run ``build-02`` (commit 19f7a85), at SS in the
 functional mode, with the committed constraints. It loads each level as the hand-off check does
 (``scripts/handoff_timing.tcl``) and reports the setup and hold checks at chosen output ports with the
 clock paths expanded (``scripts/port_reference_trace.tcl``); ``scripts/port_reference_trace.py``
@@ -79,4 +79,5 @@ Consequences
   hand-off constraints carry OpenROAD's reading, and a receiver that times them in a timer of the
   capture reading gets that much less slack at the partitions' outputs.
 - The engine's own sign-off reads its outputs in the sign-off command's timer; the flat run reads them
-  the capture way with the neighbours at the cap and passes (SS setup +30.9 ps, run ``release-1.0``).
+  the capture way with the neighbours at the cap and passes (SS setup +30.9 ps, runs ``build-02`` and
+  ``release-1.0``).

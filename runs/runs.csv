@@ -53,5 +53,7 @@ top-33,pewter_ttc,finish,48.0,0.0,8.1,0,,,top-35.rst,RETURN_DEPTH 20; root delay
 top-34,pewter_ttc,finish,29.3,0.0,,0,,,top-35.rst,no root delay; lead 158.6 ps on the output paths; flat SS setup -5.3 on res_tdata[7]; not kept
 top-35,pewter_ttc,finish,,,,,,,top-35.rst,bank tolerance 5 ps; flat SS +27.3/+18.2 FF +209.8/+7.1; insertion 561.0 skew 78.7; kept (595a00b)
 build-01,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.0.rst,first full build at RETURN_DEPTH 20 (28f4182 to 500bff7): lane and top FAIL on record only, top also on the stale pending row; ingest PASS; own checks and hand-off pass
-release-1.0,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.0.rst,make signoff from an empty build at 19f7a85: SIGNOFF PASS lane (31.2/10.3) ingest (69.3/6.3) top (38.2/10.2); flat func SS +30.9/+20.6 FF +214.0/+10.2; insertion 564.5 skew 77.2; hand-off within 0.05 ps
+build-02,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.0.rst,make signoff from an empty build at 19f7a85 (first named release 1.0; own checks without the top floorplan, run by hand): SIGNOFF PASS lane (31.2/10.3) ingest (69.3/6.3) top (38.2/10.2); flat func SS +30.9/+20.6 FF +214.0/+10.2; insertion 564.5 skew 77.2; hand-off within 0.05 ps
 ports-01,pewter_ttc,handoff,,,,,,,ports-01.rst,output port delays against a reference register: layout tool reads early arrival less CRPR for setup (capture); OpenROAD reads late arrival; 58.91 ps = 518.12 - 439.57 - 19.64 explains the 114 adjusted outputs
+build-03,all,signoff,,,,,,,release-1.0.rst,make signoff --release from an empty build at bad2f3f: stopped at top placement (1901 unconstrained endpoints); lane SS view written while TT rewrote the shared view constraints; fixed in ae73958
+release-1.0,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.0.rst,make signoff --release from an empty build at ae73958 (123.6 min): SIGNOFF PASS lane (31.2/10.3) ingest (69.3/6.3) top (38.2/10.2); own checks incl. every floorplan pass; flat func SS +30.9/+20.6 FF +214.0/+10.2; insertion 564.5 skew 77.2; hand-off within 0.05 ps
