@@ -75,3 +75,34 @@ xcheck:
 	    echo "xcheck: passed with the core reset withheld, so it cannot see unknown outputs"; exit 1; \
 	  fi
 	@echo "xcheck: fails as it should with the core reset withheld"
+
+# Accumulator saturation in a 4,096-frame window at the top, outside the sign-off bench
+# for its length (about 12.5 million cycles). The same run on a copy of the RTL whose band
+# accumulators wrap must fail, or the run could not see a wrong band.
+SATURATION_BUILD := build/saturation
+SATURATION_PLUSARGS := +test=saturate +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)
+
+.PHONY: saturation
+saturation: bench-list
+	rm -rf $(SATURATION_BUILD)
+	mkdir -p $(SATURATION_BUILD)/faulty
+	cp -r rtl $(SATURATION_BUILD)/faulty/
+	cd $(SATURATION_BUILD)/faulty && patch -p1 --quiet < $(CURDIR)/tests/faults/band_wraps.patch
+	sed 's|^rtl/|$(SATURATION_BUILD)/faulty/rtl/|' $(BENCH_BUILD)/bench.f > $(SATURATION_BUILD)/faulty.f
+	@($(call simulate,$(BENCH_BUILD)/bench.f,$(BENCH_TOP),$(BENCH_SEED),$(SATURATION_PLUSARGS)) \
+	   > $(SATURATION_BUILD)/saturate.log 2>&1; echo $$? > $(SATURATION_BUILD)/saturate.rc) & \
+	 ($(call simulate,$(SATURATION_BUILD)/faulty.f,$(BENCH_TOP),$(BENCH_SEED),$(SATURATION_PLUSARGS)) \
+	   > $(SATURATION_BUILD)/faulty.log 2>&1; echo $$? > $(SATURATION_BUILD)/faulty.rc) & \
+	 wait
+	@if [ "$$(cat $(SATURATION_BUILD)/saturate.rc)" = 0 ] && grep -q '^BENCH PASS' $(SATURATION_BUILD)/saturate.log \
+	    && ! grep -q 'BENCH FAIL' $(SATURATION_BUILD)/saturate.log; then \
+	  echo "saturation: pass"; \
+	else \
+	  tail -20 $(SATURATION_BUILD)/saturate.log; echo "saturation: FAIL"; exit 1; \
+	fi
+	@if grep -q '^BENCH PASS' $(SATURATION_BUILD)/faulty.log; then \
+	  echo "saturation: passed with wrapping accumulators, so it cannot see a wrong band"; exit 1; \
+	fi
+	@grep -q '^ERROR.*band record' $(SATURATION_BUILD)/faulty.log \
+	  || (tail -20 $(SATURATION_BUILD)/faulty.log; echo "saturation: the wrapping copy failed without a band mismatch"; exit 1)
+	@echo "saturation: fails as it should with wrapping accumulators: $$(grep -m1 '^ERROR' $(SATURATION_BUILD)/faulty.log)"

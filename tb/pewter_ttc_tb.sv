@@ -1013,6 +1013,54 @@ module pewter_ttc_tb;
     end_run();
   endtask
 
+  // Long run, outside the sign-off bench for its length (about 12.5 million
+  // cycles, since the ingest takes an event every two cycles). Frames 0 to 1,119
+  // hold 4,096 events each, 4,000 of them in region 0 with count 31, so lag 1
+  // adds 3,844,000 a frame to one accumulator, which saturates at its 1,118th
+  // pair. Two-event frames then fill the window to 4,096 frames with every lag
+  // present, and a window of two frames follows, whose band must be clear.
+  task automatic run_saturate();
+    int large_frames = 1120;
+    int window_frames = 4096;
+    max_cycles = 16000000;
+    start_engine(window_frames);
+    for (int number = 0; number < window_frames; number++) begin
+      bit [31:0] events[$];
+      if (number < large_frames) begin
+        for (int index = 0; index < MAX_EVENTS; index++) begin
+          events.push_back(make_event(index, 31, index < 4000 ? 0 : 1 + index % 63));
+        end
+      end else begin
+        events.push_back(make_event(7, $urandom_range(1, 31), $urandom_range(63)));
+        events.push_back(make_event(9, $urandom_range(1, 31), $urandom_range(63)));
+      end
+      while (ev_queue.size() > 2048) begin
+        cycles(16);
+      end
+      queue_events(events);
+      if (number % 64 == 0) begin
+        $display("saturate: frame %0d queued in cycle %0d, %0d result beats checked", number, cycle, results_seen);
+      end
+      if (number == 1500 && !model.saturated) begin
+        fail("the model did not saturate in the large frames");
+      end
+      if (number == 2000) begin
+        csr_write(ADDRESS_WINDOW, 1);
+      end
+    end
+    wait_idle(8000000);
+    if (model.windows != 1) begin
+      fail($sformatf("%0d windows ended, expected 1", model.windows));
+    end
+    queue_random_frame(20);
+    queue_random_frame(20);
+    wait_idle();
+    if (model.windows != 2) begin
+      fail($sformatf("%0d windows ended, expected 2", model.windows));
+    end
+    end_run();
+  endtask
+
   task automatic run_drops();
     bit [31:0] events[$];
     int pixel;
@@ -1523,6 +1571,7 @@ module pewter_ttc_tb;
       "lite_reset": run_lite_reset();
       "both_resets": run_both_resets();
       "case": run_case();
+      "saturate": run_saturate();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_bench();
