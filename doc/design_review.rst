@@ -140,8 +140,9 @@ missed requirement, and minor where it costs area, margin or a figure.
      - serious
      - Eviction waits until no job runs and no complete frame waits for its
        job.
-     - ``+test=evict`` once its second frame after a window end is no longer
-       empty; not covered until then
+     - ``+test=evict``, whose window of six frames ends at frame 5 with
+       frames 0 to 5 holding 3,600 to 4,010 words, so that the large frame 7
+       needs an eviction while frame 6's job waits for the band readout
    * - R14
      - Each band read is followed by a write of zero into the same word, so a
        lane returns a band word every two cycles and the band record takes

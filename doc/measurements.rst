@@ -201,3 +201,17 @@ counted, because frame 20 has only 20 of its lags. In the allmatch run the
 interval after frame 42, which ends the all-match window, is no window-end cost
 either, because the testbench waits for the band record to end before it
 queues the interleaved frames.
+
+Frames of 4,096 events
+~~~~~~~~~~~~~~~~~~~~~~
+
+The saturation run (``make saturation``, run ``saturate-01``, commit 7097fe3,
+``runs/saturate-01.rst``) queues frames of 4,096 events, of which only lag 1
+is present because two of them fill the ring. From the cycle at which frame
+64 was queued to that of frame 128 the engine took 10,378 cycles a frame. The
+ingest takes an event every two cycles, because each event is added into the
+region-sum memory by a read and a write, so the input alone takes 8,192
+cycles, and the next frame's first beat waits for the ring space that the
+current frame's correlation releases. The same run's two-event frames with 32
+lags took 584 cycles a frame. Neither figure is part of the frame budget,
+which is stated for 240-event frames.

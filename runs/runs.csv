@@ -57,3 +57,4 @@ build-02,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.0.rst,make signoff from an
 ports-01,pewter_ttc,handoff,,,,,,,ports-01.rst,output port delays against a reference register: layout tool reads early arrival less CRPR for setup (capture); OpenROAD reads late arrival; 58.91 ps = 518.12 - 439.57 - 19.64 explains the 114 adjusted outputs
 build-03,all,signoff,,,,,,,release-1.0.rst,make signoff --release from an empty build at bad2f3f: stopped at top placement (1901 unconstrained endpoints); lane SS view written while TT rewrote the shared view constraints; fixed in ae73958
 release-1.0,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.0.rst,make signoff --release from an empty build at ae73958 (123.6 min): SIGNOFF PASS lane (31.2/10.3) ingest (69.3/6.3) top (38.2/10.2); own checks incl. every floorplan pass; flat func SS +30.9/+20.6 FF +214.0/+10.2; insertion 564.5 skew 77.2; hand-off within 0.05 ps
+saturate-01,pewter_ttc,simulation,,,,,,,saturate-01.rst,make saturation at 7097fe3: lag-1 region-0 accumulator saturated at frame 1118 in a 4096-frame window at the ports; wrapping copy fails on band beat 9; 15 min 20 s
