@@ -168,6 +168,23 @@ can be outstanding at once. A read or write of an address outside the map
 returns SLVERR (2'b10) and a read of it returns 0. A write to a read-only
 register is ignored and returns OKAY. ``csr_wstrb`` selects the bytes written.
 
+A write is stored at the ``lite_clk`` edge at which ``csr_awready`` and
+``csr_wready`` rise, one cycle before its handshake. A read takes its value at
+the edge at which ``csr_arready`` rises, from the registers as they stand
+before that edge. A read of ``WINDOW`` or ``SCRATCH`` therefore returns the
+written value only when its ``csr_arready`` rises at a later edge than the
+write's ready signals. When both rise at the same edge, or the read's rises
+first, the read returns the value from before the write, whatever the byte
+strobes. A write to a read-only register changes nothing, so a read of ``ID``,
+``STATUS`` or a counter returns the same value with or without a write beside
+it. ``STATUS`` and the counters are read from the core domain as they stand in
+the ``core_clk`` cycle that ends at that edge, so a change made at the edge
+itself is not included. No read changes a register, and no field is cleared or
+set by writing a one. A window's length is taken from ``WINDOW`` when the
+correlation of its first frame starts. A write stored at that edge or later
+applies from the next window, and the band record gives the length that was
+taken.
+
 =======  ==============  =====  ===========  =====================================================
 Offset   Name            Type   Reset        Fields
 =======  ==============  =====  ===========  =====================================================
@@ -249,7 +266,15 @@ During a lite reset, ``csr_awready``, ``csr_wready``, ``csr_arready``,
 ``csr_bvalid`` and ``csr_rvalid`` are 0. Both resets may be asserted together,
 in any order and at any cycle. A core reset leaves the registers' AXI4-Lite
 side untouched, so a register access in progress completes, and a read of a
-core-domain register during the core reset returns 0.
+core-domain register during the core reset returns 0. Every frame taken
+before a core reset, complete or not, is discarded without a record. A
+register request whose response has not been accepted when a lite reset begins
+gets no response, and ``WINDOW`` and ``SCRATCH`` then hold their reset values
+whether or not its write was stored. A request presented during a reset or in
+the first cycle after it waits with its ready low and is then taken normally.
+For the registers the ready rises at most 6 ``lite_clk`` edges after
+``lite_rst_n`` rises, and for the events ``ev_tready`` rises once the memories
+have been cleared.
 
 Scan
 ----
@@ -344,9 +369,15 @@ read latency from the lane's request register to its return register is 7
 cycles, equal for every bank and stream. Each bank takes one access a cycle.
 The ingest's write wins, and the read streams share the rest round robin. A
 refused request waits at the head of its stream's queue in the ring, and the
-stream's later requests wait behind it. A write reaches its bank in the same
-cycle as a read request sent in the same cycle, so a read sent at least one
-cycle after a write to the same word returns the written data.
+stream's later requests wait behind it. A write reaches the bank arbiters in
+the same cycle as a read request sent in the same cycle, and wins its bank, so
+a read of a word sent in the same cycle as a write to that word, or later,
+returns the written data. A read sent earlier returns the old data if its bank
+grants it before the write arrives and the written data if contention holds it
+back until then, so the order of such a pair is free. The engine never depends
+on it, because the ingest writes only words that no retained frame holds (Flow
+control). Reads of one word from several streams all return that word,
+whichever is granted first.
 
 Jobs. A job is 33 beats on ``job_valid``, in the order lag 0 (the current
 frame, ``job_present`` 1), then lags 1 to 32. Beats need not be on consecutive
@@ -368,6 +399,9 @@ before the first read of a dump.
 The ingest sends band reads only while no job runs, and at most one every
 two cycles to one lane. The top ORs the four lanes' ``band_valid`` and
 ``band_data``, registers the result once and passes it to the ingest.
+Because ``job_busy`` stays 1 until the last fold of a job has been written, a
+band read never meets a fold and returns the accumulator after the window's
+last fold.
 
 Results between the ingest and the top. The top's result stage holds an
 8-beat queue beside the east edge and drives the engine's ``res_`` ports from

@@ -62,6 +62,15 @@ ring two to a word. A frame starts on a word boundary and its words follow on
 from those of the frame before it, around the ring. The directory keeps the
 base word, event count and presence of each retained frame.
 
+An accepted event is added into its frame's region-sum SRAM by a read in one
+cycle and a write in the next, and the next event is read in the cycle after
+that write at the earliest, so events of one region in a row need no bypass.
+For the frame record the packer reads the other SRAM and writes zero into each
+word in the same access, which returns the old word. An update and a readout
+never share an SRAM, because frame N+2, which uses frame N's SRAM, is admitted
+only after frame N's readout, and an assertion in ``pewter_ingest_sums``
+checks it. The reset sweep clears both SRAMs before ``ev_tready`` first rises.
+
 When a frame is complete and the correlation of the frame before it has ended,
 the sequencer sends one job to all four lanes. Lane j works on lags j+1, j+5
 and so on up to j+29, one pass per lag. In a pass the lane streams the current
@@ -69,6 +78,13 @@ frame on ``cur`` and the lag frame on ``lag`` through the ring, and the merge
 walks both lists. When the job ends, the ingest sends the frame record with the
 region sums, and at a window end it reads the band out of the lanes and sends
 the band record.
+
+The sequencer keeps the 32 pair counts of the window in a shift register. Each
+lag beat of a job moves it on by one lag and adds the beat's presence to the
+count that leaves, and each pair beat of the band record shifts out four lags
+and clears them. The next job waits for the band record, so the two never meet,
+and an assertion checks it. A job that ends in the same cycle as the packer
+finishes a frame record leaves the count of pending records unchanged.
 
 The ring holds 4,096 words of two events. Bank is word address [3:0] and row
 is [11:4], so a stream that reads consecutive words visits the banks in turn.
@@ -95,6 +111,15 @@ read-modify-write of two cycles per word, 32 words on each SRAM in 64 cycles.
 Each word is touched once per pass, so the fold has no read-after-write hazard
 however the matches fall, and the band SRAMs never see two updates of one word
 in flight. The band accumulators are 32 bits and saturate.
+
+Folds start on one phase of a two-cycle count only, so fold reads of the band
+SRAMs fall on every other cycle and their writes, three cycles later, on the
+cycles between. The window-end dump reads each word once and writes zero into
+it in the next cycle. It never meets a fold, because the ingest reads the band
+only while no job runs and a lane keeps ``job_busy`` at 1 until its last fold
+has been written, and the clearing sweep after reset ends before ``job_busy``
+first falls. Assertions in ``pewter_lane_band`` check that a fold read never
+meets a write and that band reads and clears never meet a fold or the sweep.
 
 A pass may start only when the fold of the pass two before it has finished,
 because both use the same set. A pass is therefore never shorter than 64
@@ -169,6 +194,16 @@ SRAM has been read out and cleared. One complete frame can then wait beside the
 current one, and two region-sum SRAMs and 34 directory entries are always
 enough. When the correlation of frame N ends, frame N-32 is released, because
 no later job reads it.
+
+A frame's directory entry is written when the frame completes and cleared when
+the frame is released or evicted, and a job reads 33 entries, one a cycle. The
+three never meet on one entry. Job N reads frames N to N-32, frame N+1
+completes into the entry that frame N-33 left when the correlation of N-1
+ended, releases follow the end of a job, and evictions wait until no job runs
+or waits. A read in the same cycle as an update would return the entry as it
+stood before it. A completion and a release in the same cycle work on
+different entries and leave the count of retained frames unchanged, and an
+assertion checks that every release and eviction takes the oldest frame.
 
 Frames are written only into words that no retained frame holds. When the
 incoming frame reaches a held word, ``ev_tready`` falls. The ingest then waits
