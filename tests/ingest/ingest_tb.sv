@@ -685,6 +685,133 @@ module ingest_tb;
     end
   endtask
 
+  function automatic logic [31:0] merge_bytes(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobe);
+    for (int i = 0; i < 4; i++) begin
+      if (strobe[i]) begin
+        old[8 * i +: 8] = data[8 * i +: 8];
+      end
+    end
+    return old;
+  endfunction
+
+  // A write and a read of one register, the read's valid read_delay cycles after the write's. The
+  // read returns the written value only when its handshake comes at a later edge than the write's.
+  int meetings [3];
+
+  task automatic write_and_read(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                input int read_delay, input logic [31:0] old_value, input logic [31:0] new_value);
+    time         write_edge;
+    time         read_edge;
+    logic [1:0]  write_response;
+    logic [31:0] read_data;
+    logic [1:0]  read_response;
+    logic [31:0] expected;
+    @(posedge lite_clk);
+    fork
+      begin
+        repeat (read_delay < 0 ? -read_delay : 0) begin
+          @(posedge lite_clk);
+        end
+        csr_awaddr <= address;
+        csr_awvalid <= 1'b1;
+        csr_wdata <= data;
+        csr_wstrb <= strobe;
+        csr_wvalid <= 1'b1;
+        csr_bready <= 1'b1;
+        do begin
+          @(posedge lite_clk);
+        end while (!(csr_awready && csr_wready));
+        write_edge = $time;
+        csr_awvalid <= 1'b0;
+        csr_wvalid <= 1'b0;
+        do begin
+          @(posedge lite_clk);
+        end while (!csr_bvalid);
+        write_response = csr_bresp;
+        csr_bready <= 1'b0;
+      end
+      begin
+        repeat (read_delay > 0 ? read_delay : 0) begin
+          @(posedge lite_clk);
+        end
+        csr_araddr <= address;
+        csr_arvalid <= 1'b1;
+        csr_rready <= 1'b1;
+        do begin
+          @(posedge lite_clk);
+        end while (!csr_arready);
+        read_edge = $time;
+        csr_arvalid <= 1'b0;
+        do begin
+          @(posedge lite_clk);
+        end while (!csr_rvalid);
+        read_data = csr_rdata;
+        read_response = csr_rresp;
+        csr_rready <= 1'b0;
+      end
+    join
+    if (longint'(read_edge) - longint'(write_edge) != read_delay * 8) begin
+      fail($sformatf("register %h: read handshake %0t against write handshake %0t, expected %0d cycles apart",
+                     address, read_edge, write_edge, read_delay));
+    end
+    meetings[read_delay + 1]++;
+    expected = (read_edge > write_edge) ? new_value : old_value;
+    if (read_data !== expected || read_response !== 2'b00 || write_response !== 2'b00) begin
+      fail($sformatf("register %h read %0d cycles after a write: %h (%b), expected %h, write answered %b",
+                     address, read_delay, read_data, read_response, expected, write_response));
+    end
+  endtask
+
+  // the counters as a read takes them: their value before the lite_clk edge at which csr_arready rises
+  logic [31:0] frames_before_edge;
+  logic [31:0] drops_before_edge;
+  logic [31:0] frames_at_sample;
+  logic [31:0] drops_at_sample;
+  bit          frames_moved_at_sample;
+  bit          drops_moved_at_sample;
+
+  always @(posedge lite_clk) begin
+    frames_before_edge = u_dut.frames;
+    drops_before_edge = u_dut.drops;
+  end
+
+  always @(negedge core_clk) begin
+    if (lite_clk) begin
+      frames_at_sample = frames_before_edge;
+      drops_at_sample = drops_before_edge;
+      frames_moved_at_sample = (u_dut.frames != frames_before_edge);
+      drops_moved_at_sample = (u_dut.drops != drops_before_edge);
+    end
+  end
+
+  int counter_reads = 0;
+  int counter_meetings = 0;
+
+  task automatic read_counter_sampled(input logic [7:0] address);
+    logic [31:0] expected;
+    bit          moved;
+    @(posedge lite_clk);
+    csr_araddr <= address;
+    csr_arvalid <= 1'b1;
+    csr_rready <= 1'b1;
+    do begin
+      @(posedge lite_clk);
+    end while (!csr_arready);
+    expected = (address == 8'h0C) ? frames_at_sample : drops_at_sample;
+    moved = (address == 8'h0C) ? frames_moved_at_sample : drops_moved_at_sample;
+    csr_arvalid <= 1'b0;
+    do begin
+      @(posedge lite_clk);
+    end while (!csr_rvalid);
+    csr_rready <= 1'b0;
+    counter_reads++;
+    counter_meetings += moved;
+    if (csr_rdata !== expected) begin
+      fail($sformatf("register %h reads %0d, %0d before the edge that took it%s", address, csr_rdata, expected,
+                     moved ? ", which incremented it" : ""));
+    end
+  endtask
+
   // wait until every frame sent has its record and the engine is idle
   task automatic drain(input int limit);
     int waited;
@@ -817,6 +944,59 @@ module ingest_tb;
     expect_register(8'h80, 32'h0, 2'b10);
     wait_ready();
     expect_register(8'h08, 32'h1, 2'b00);
+
+    // a write and a read of one register within a cycle of each other
+    begin
+      logic [31:0] window_value;
+      logic [31:0] scratch_value;
+      logic [31:0] data;
+      logic [3:0]  strobe;
+      logic [31:0] next;
+      window_value = 32'h0000_05BC;
+      scratch_value = 32'hDE34_BE78;
+      for (int read_delay = -1; read_delay <= 1; read_delay++) begin
+        data = $urandom;
+        strobe = (read_delay == 0) ? 4'h1 : 4'hF;
+        next = merge_bytes(window_value, data, strobe) & 32'hFFF;
+        write_and_read(8'h04, data, strobe, read_delay, window_value, next);
+        window_value = next;
+        data = $urandom;
+        strobe = 4'(read_delay + 6);
+        next = merge_bytes(scratch_value, data, strobe);
+        write_and_read(8'h1C, data, strobe, read_delay, scratch_value, next);
+        scratch_value = next;
+        write_and_read(8'h00, ~32'h5054_5443, 4'hF, read_delay, 32'h5054_5443, 32'h5054_5443);
+        write_and_read(8'h08, 32'hFFFF_FFFF, 4'hF, read_delay, 32'h1, 32'h1);
+        for (int address = 8'h0C; address <= 8'h18; address += 4) begin
+          write_and_read(8'(address), 32'hFFFF_FFFF, 4'hF, read_delay, 32'h0, 32'h0);
+        end
+      end
+    end
+
+    // counters read while frames and drops increment them
+    lite_write(8'h04, 32'd1, 4'hF, 2'b00);
+    gap_percent = 30;
+    begin
+      bit sending;
+      sending = 1'b1;
+      fork
+        begin
+          send_random_frames(24, 0, 12, 3, 1'b1);
+          sending = 1'b0;
+        end
+        while (sending) begin
+          read_counter_sampled(8'h0C);
+          read_counter_sampled(8'h10);
+        end
+      join
+    end
+    gap_percent = 0;
+    drain(200000);
+    if (counter_meetings == 0) begin
+      fail($sformatf("none of %0d counter reads met an increment at the edge that took it", counter_reads));
+    end
+    $display("register meetings: %0d, %0d and %0d with the read a cycle before, with and after the write; %0d of %0d counter reads met an increment",
+             meetings[0], meetings[1], meetings[2], counter_meetings, counter_reads);
 
     // a lite reset alone in mid-traffic
     lite_write(8'h04, 32'd1, 4'hF, 2'b00);
