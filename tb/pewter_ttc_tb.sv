@@ -1006,11 +1006,72 @@ module pewter_ttc_tb;
       end
       queue_random_frame(size, 1);
     end
-    wait_idle();
+    run_full_ring();
     if (model.evictions == 0) begin
       fail("the run evicted no frame");
     end
     end_run();
+  endtask
+
+  // Once every queued beat is taken, one more frame fills the free ring words
+  // with whole words and ends on a lone event, so that its last half word
+  // waits in a full ring until the oldest frame is evicted.
+  task automatic run_full_ring();
+    int free_words;
+    longint unsigned evictions_before;
+    while (ev_queue.size() != 0) begin
+      @(posedge core_clk);
+    end
+    free_words = RING_WORDS - model.retained_words(model.frame_count);
+    if (2 * free_words + 1 > MAX_EVENTS) begin
+      fail($sformatf("%0d free ring words are more than one frame can fill", free_words));
+      return;
+    end
+    evictions_before = model.evictions;
+    queue_random_frame(2 * free_words + 1, 1);
+    wait_idle(20000);
+    if (model.evictions == evictions_before) begin
+      fail("the frame that filled the ring evicted no frame");
+    end
+  endtask
+
+  // Frame 35 ends a window of 36 frames and frame 37 arrives during its band
+  // readout, so all 34 directory entries are in use (frames 4 to 37) when the
+  // job of frame 36 reads frame 4 as lag 32. Frame 36 repeats the pixels of
+  // frame 4 and frame 37 is empty, so lag 32 of the next band holds products
+  // only if frame 4 was read.
+  task automatic run_full_directory();
+    bit [31:0] held[$];
+    bit [31:0] repeated[$];
+    bit [31:0] no_events[$];
+    csr_write(ADDRESS_WINDOW, 35);
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_ready();
+
+    // once frame 0's record is out the first window has started, so the
+    // write makes the second window two frames long
+    queue_events(no_events);
+    wait_output_beat(0, 0);
+    csr_write(ADDRESS_WINDOW, 1);
+
+    for (int index = 0; index < 16; index++) begin
+      held.push_back(make_event(3 * index + 1, $urandom_range(1, 31), $urandom_range(63)));
+      repeated.push_back(make_event(3 * index + 1, $urandom_range(1, 31), $urandom_range(63)));
+    end
+    for (int number = 1; number < 38; number++) begin
+      case (number)
+        4: queue_events(held);
+        36: queue_events(repeated);
+        default: queue_events(no_events);
+      endcase
+    end
+
+    // last beat of the band record of frame 35
+    wait_output_beat(8 + REGIONS / 2 * LAGS, 1);
+    if (model.frame_count != 38) begin
+      fail($sformatf("%0d frames were taken by the end of the band readout, expected 38", model.frame_count));
+    end
+    wait_idle(20000);
   endtask
 
   // Long run, outside the sign-off bench for its length (about 12.5 million
@@ -1096,7 +1157,11 @@ module pewter_ttc_tb;
     ev_queue.push_back(make_beat(make_event(5, 31, 1), make_event(6, 0, 1), 8'hFF, 0));
     ev_queue.push_back(make_beat(0, 0, 8'h00, 1));
 
-    // more than 4,096 events in order, then some out of order
+    // empty frames 7 to 15, then frame 16 with more than 4,096 events in
+    // order and some out of order
+    for (int number = 7; number < 16; number++) begin
+      ev_queue.push_back(make_beat(0, 0, 8'h00, 1));
+    end
     events.delete();
     for (int index = 0; index < 4100; index++) begin
       events.push_back(make_event(2 * index + 1, $urandom_range(31), $urandom_range(63)));
@@ -1354,6 +1419,8 @@ module pewter_ttc_tb;
       csr_expect(ADDRESS_WINDOW, 3);
       wait_idle();
     end
+    check_counters();
+    run_full_directory();
     end_run();
   endtask
 
