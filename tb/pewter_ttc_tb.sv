@@ -916,6 +916,9 @@ module pewter_ttc_tb;
     end
 
     report_frame_cycles("frame_cycles");
+    if (all_match) begin
+      run_ascending_frames();
+    end
     check_counters();
     finish_bench();
   endtask
@@ -937,6 +940,7 @@ module pewter_ttc_tb;
       queue_random_frame($urandom_range(1, 40));
     end
     wait_idle();
+    run_carry_window();
     csr_write(ADDRESS_WINDOW, 32'h0000_1004, 4'h3);
     queue_random_frame(20);
     wait_idle();
@@ -945,6 +949,76 @@ module pewter_ttc_tb;
       queue_random_frame($urandom_range(1, 40));
     end
     end_run();
+  endtask
+
+  // One window of frames at the same pixels, every count 31, even slots in region 0 and odd slots
+  // in region 1, with the last pairs swapped so that each region is also added from the merge's
+  // second match. Each full pass sums 560 x 961 = 538,160 into both regions, past 2^19, and the
+  // eight lag 1 folds take both band accumulators past 2^22 before the band record is checked.
+  localparam int CARRY_EVENTS = 1120;
+  localparam int CARRY_SWAPPED = 16;
+  localparam int CARRY_FRAMES = 9;
+  localparam longint unsigned CARRY_LEAST = 64'h40_0000;
+
+  // the expected beat of the last band record queued
+  function automatic bit [63:0] queued_band_beat(int beat);
+    bit [63:0] data = '0;
+    foreach (model.expected_tag[index]) begin
+      if (model.expected_tag[index].kind == TAG_BAND && int'(model.expected_tag[index].beat) == beat) begin
+        data = model.expected[index][63:0];
+      end
+    end
+    return data;
+  endfunction
+
+  task automatic run_carry_window();
+    bit [31:0] events[$];
+    bit [31:0] none[$];
+    bit [63:0] lag1_pair0;
+    longint unsigned windows_before = model.windows;
+    int remaining = model.window_length == 0 ? 0 : model.window_length - model.window_frames;
+
+    csr_write(ADDRESS_WINDOW, CARRY_FRAMES - 1);
+    for (int number = 0; number < remaining; number++) begin
+      queue_events(none);
+    end
+    for (int slot = 0; slot < CARRY_EVENTS; slot++) begin
+      bit swapped = slot >= CARRY_EVENTS - CARRY_SWAPPED;
+      events.push_back(make_event(slot, 31, (slot % 2 == 1) != swapped));
+    end
+    for (int number = 0; number < CARRY_FRAMES; number++) begin
+      queue_events(events);
+    end
+
+    // the model has the band record once the last frame is taken
+    while (model.windows < windows_before + 1 + (remaining != 0)) begin
+      @(posedge core_clk);
+    end
+    lag1_pair0 = queued_band_beat(9);
+    if (lag1_pair0[31:0] < CARRY_LEAST || lag1_pair0[63:32] < CARRY_LEAST) begin
+      fail($sformatf("carry window: lag 1 accumulators of regions 0 and 1 are 0x%016h, not both past 2^22",
+                     lag1_pair0));
+    end
+    wait_idle();
+  endtask
+
+  // Frames above every earlier frame's pixels (the interleaved ones lie below 2^14), so each pass
+  // takes the whole lag list and then the whole current list, two events a cycle. Every lag holds
+  // a 240-event frame, so the last two frames are held to the frame budget.
+  task automatic run_ascending_frames();
+    steady_from = model.frame_count + 1;
+    for (int number = 0; number < 3; number++) begin
+      bit [31:0] events[$];
+      for (int slot = 0; slot < 240; slot++) begin
+        events.push_back(make_event((1 << 14) + 256 * number + slot, $urandom_range(1, 31), $urandom_range(63)));
+      end
+      queue_events(events);
+    end
+    wait_idle();
+    $display("ascending frames: at most %0d cycles", frame_cycles_max);
+    if (frame_cycles_count < 2) begin
+      fail($sformatf("only %0d ascending frames were measured", frame_cycles_count));
+    end
   endtask
 
   // STATUS must show BUSY and DUMP at some point while the frames are worked
