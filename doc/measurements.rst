@@ -175,6 +175,11 @@ interleaved, no match      allmatch        frames 43 to 85, whose events interle
                                            a cycle, its slowest rate
 =========================  ==============  ==================================================
 
+Since run ``mutants-01`` the allmatch run ends with frames 86 to 88, whose pixels lie above those of every
+earlier frame, so that each pass takes one list after the other. The run holds the last two to the
+2,200-cycle budget. They come after the run's FIGURE lines, were added after the figures below were measured,
+and are not counted in them.
+
 =====================  ========  ======  =====  =======  =====  ================
 Frames                 Counted   Number  Min    Mean     Max    Frames/s at max
 =====================  ========  ======  =====  =======  =====  ================
