@@ -11,7 +11,9 @@ found later by working cases through the plan. R19 and R20 needed no change to
 the design. R21 and R22 were closed at the top with the scan-enable tree and the
 root delay. R23 to R33 were found when the changed clock plan (neighbours at
 the cap, root delay, per-corner lead) was reviewed against the requirements
-alone, by working cases through it.
+alone, by working cases through it. R34 was found after release 1.0 by
+reading the RTL against the interface specification, and is fixed by an ECO in
+release 1.1, which leaves release 1.0 as it was signed off.
 
 Severity is serious where the case gives a wrong result, a deadlock or a
 missed requirement, and minor where it costs area, margin or a figure.
@@ -341,3 +343,21 @@ missed requirement, and minor where it costs area, margin or a figure.
      - The plan was renewed with the outlines at ``RETURN_DEPTH`` 20 and the
        lite tree's figures of the release run.
      - ``doc/plan.rst``; ``make check-floorplan``
+   * - R34
+     - After ``STATUS.READY`` one beat with ``ev_tkeep`` 0 and ``ev_tlast``
+       0 is sent and ``STATUS`` is read. The specification takes such a beat
+       without effect, but the ingest counted the incoming frame in
+       ``RETAINED`` from the first beat at the head of its input, so
+       ``RETAINED`` read 1 instead of 0 and stayed one high until the frame's
+       first accepted event or its end. A beat of malformed nibbles alone
+       (``ev_tkeep`` 0x03 or 0x30) did the same.
+     - serious
+     - ECO in release 1.1: the incoming frame is counted from its first
+       accepted event, and a frame with no accepted event when it ends
+       (``eco/retained_open_rtl.patch`` on a copy of the frozen RTL, and the
+       same change on the routed ingest). Release 1.0 keeps the fault, so
+       there ``RETAINED`` reads one high after such a beat.
+     - ``+test=csr`` in the patched testbench, which reads ``RETAINED`` after
+       each such beat; ``make eco-bench``, in which it passes on the patched
+       RTL and fails on ``RETAINED`` with release 1.0's RTL and with its
+       routed ingest; ``make eco-bench-netlist`` on the changed ingest

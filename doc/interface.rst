@@ -189,6 +189,32 @@ core domain and return to 0 on a core reset. ``WINDOW`` and ``SCRATCH`` return
 to their reset values on a lite reset. A write to ``WINDOW`` takes effect when
 the next window starts.
 
+The incoming frame is counted in ``RETAINED`` from its first accepted event,
+and a frame with no accepted event is counted when its last beat has been
+taken. ``RETAINED`` falls when a frame is released or evicted. A beat that
+carries no accepted event and comes before the first accepted event of its
+frame changes the registers as the table gives. Its ``ev_tkeep`` nibbles are
+either all zero, or each zero or malformed with at least one malformed (such as
+0x03, 0x30 or 0x33).
+
+===================  ============  ============  ================================  ============
+``ev_tkeep``         ``ev_tlast``  ``RETAINED``  ``DROPS``                         ``FRAMES``
+===================  ============  ============  ================================  ============
+all zero             0             unchanged     unchanged                         unchanged
+zero or malformed    0             unchanged     plus 1 for each malformed nibble  unchanged
+all zero             1             plus 1        unchanged                         plus 1
+zero or malformed    1             plus 1        plus 1 for each malformed nibble  plus 1
+===================  ============  ============  ================================  ============
+
+In a frame that already has an accepted event, such a beat leaves
+``RETAINED`` unchanged and counts its malformed nibbles in ``DROPS``, and with
+``ev_tlast`` it adds 1 to ``FRAMES``.
+
+These rules hold from release 1.1. Release 1.0 counts the incoming frame from
+its first beat, so after a beat without an accepted event at the start of a
+frame its ``RETAINED`` reads one higher than the rule gives, until the frame's
+first accepted event or its end.
+
 Flow control
 ------------
 
