@@ -1,21 +1,21 @@
 {
   "top": "pewter_ingest",
   "files": [
-    "build/eco/src/rtl/pewter_pkg.sv",
-    "build/eco/src/rtl/pewter_clock_gate.sv",
-    "build/eco/src/rtl/pewter_clock_mux.sv",
-    "build/eco/src/rtl/pewter_clock_phase.sv",
-    "build/eco/src/rtl/pewter_reset_sync.sv",
-    "build/eco/src/rtl/pewter_sram_256x64.sv",
-    "build/eco/src/rtl/pewter_sram_256x32.sv",
-    "build/eco/src/rtl/pewter_sram_64x28.sv",
-    "build/eco/src/rtl/pewter_ingest.sv",
-    "build/eco/src/rtl/pewter_ingest_directory.sv",
-    "build/eco/src/rtl/pewter_ingest_packer.sv",
+    "rtl/pewter_pkg.sv",
+    "rtl/pewter_clock_gate.sv",
+    "rtl/pewter_clock_mux.sv",
+    "rtl/pewter_clock_phase.sv",
+    "rtl/pewter_reset_sync.sv",
+    "rtl/pewter_sram_256x64.sv",
+    "rtl/pewter_sram_256x32.sv",
+    "rtl/pewter_sram_64x28.sv",
+    "rtl/pewter_ingest.sv",
+    "rtl/pewter_ingest_directory.sv",
+    "rtl/pewter_ingest_packer.sv",
     "build/eco/src/rtl/pewter_ingest_receive.sv",
-    "build/eco/src/rtl/pewter_ingest_registers.sv",
-    "build/eco/src/rtl/pewter_ingest_sequencer.sv",
-    "build/eco/src/rtl/pewter_ingest_sums.sv"
+    "rtl/pewter_ingest_registers.sv",
+    "rtl/pewter_ingest_sequencer.sv",
+    "rtl/pewter_ingest_sums.sv"
   ],
   "inc": [],
   "clocks": [
@@ -45,22 +45,22 @@
   "bench": {
     "top": "pewter_ttc_tb",
     "files": [
-      "build/eco/src/rtl/pewter_lane.sv",
-      "build/eco/src/rtl/pewter_lane_accumulate.sv",
-      "build/eco/src/rtl/pewter_lane_band.sv",
-      "build/eco/src/rtl/pewter_lane_control.sv",
-      "build/eco/src/rtl/pewter_lane_merge.sv",
-      "build/eco/src/rtl/pewter_lane_saturate.sv",
-      "build/eco/src/rtl/pewter_lane_stream.sv",
-      "build/eco/src/rtl/pewter_lane_window.sv",
-      "build/eco/src/rtl/pewter_ring.sv",
-      "build/eco/src/rtl/pewter_ring_arbiter.sv",
-      "build/eco/src/rtl/pewter_ring_bank.sv",
-      "build/eco/src/rtl/pewter_ring_queue.sv",
-      "build/eco/src/rtl/pewter_ring_return.sv",
-      "build/eco/src/rtl/pewter_result_stage.sv",
-      "build/eco/src/rtl/pewter_ttc.sv",
-      "build/eco/src/tb/pewter_tb_pkg.sv",
+      "rtl/pewter_lane.sv",
+      "rtl/pewter_lane_accumulate.sv",
+      "rtl/pewter_lane_band.sv",
+      "rtl/pewter_lane_control.sv",
+      "rtl/pewter_lane_merge.sv",
+      "rtl/pewter_lane_saturate.sv",
+      "rtl/pewter_lane_stream.sv",
+      "rtl/pewter_lane_window.sv",
+      "rtl/pewter_ring.sv",
+      "rtl/pewter_ring_arbiter.sv",
+      "rtl/pewter_ring_bank.sv",
+      "rtl/pewter_ring_queue.sv",
+      "rtl/pewter_ring_return.sv",
+      "rtl/pewter_result_stage.sv",
+      "rtl/pewter_ttc.sv",
+      "tb/pewter_tb_pkg.sv",
       "build/eco/src/tb/pewter_ttc_tb.sv"
     ],
     "inc": [],
@@ -84,7 +84,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco/src/model/pewter_model.py",
+  "model": "model/pewter_model.py",
   "macros": [
     "fakeram7_64x28",
     "fakeram_256x64",

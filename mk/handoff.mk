@@ -5,17 +5,26 @@ HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_THREADS ?= 4
+HANDOFF_LAYOUT ?= $(PNR_BUILD)
 
 # $(1) step
 handoff_views = $(or $(PYTHON_EXE),python3) scripts/handoff_views.py $(1) --handoff $(HANDOFF) --work $(HANDOFF_WORK) \
-  --layout $(PNR_BUILD) --constraints $(HANDOFF_CONSTRAINTS) --flat-reports $(FLAT_REPORTS) \
+  --layout $(HANDOFF_LAYOUT) --constraints $(HANDOFF_CONSTRAINTS) --flat-reports $(FLAT_REPORTS) \
   --top $(TOP_LEVEL) --partitions $(TOP_PARTITIONS) --runs $(foreach level,$(HANDOFF_LEVELS),$(level)=$(FLAT_RUN_$(level)))
 
 # The views are taken from the signed-off layouts and their sign-off runs, and nothing is rebuilt. Within
 # make signoff they wait for the project's own checks, whose flat run they are compared with. The flat run
 # from the hand-off folder fails on a negative slack like any flat run, so its figures are judged, not its status.
-.PHONY: handoff handoff-timing
-handoff: $(if $(filter signoff,$(MAKECMDGOALS)),own-checks)
+# make handoff writes release 1.1's views, the engine with the ECO'd ingest (mk/flow_eco.mk), and
+# make handoff-1.0 release 1.0's, into folders of their own.
+.PHONY: handoff handoff-1.0 handoff-views handoff-timing
+handoff: $(if $(filter signoff,$(MAKECMDGOALS)),own-checks eco-own-checks)
+	$(MAKE) handoff-views HANDOFF_LAYOUT=$(ECO_BUILD) $(ECO_FLAT)
+
+handoff-1.0: $(if $(filter signoff,$(MAKECMDGOALS)),own-checks)
+	$(MAKE) handoff-views HANDOFF=build/handoff-1.0 HANDOFF_WORK=build/handoff-1.0-checks
+
+handoff-views:
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	$(call handoff_views,flat-run)

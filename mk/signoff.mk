@@ -1,18 +1,30 @@
-# Every level from a clean checkout to GDS and its sign-off, the partitions first because the top's
-# levels check reads their runs, then the project's own checks of the targets that sign-off does not
-# measure, and the hand-off views (mk/handoff.mk).
+# Every level from a clean checkout to GDS and its sign-off, release 1.0's three levels and then release
+# 1.1's ECO'd ingest and engine (mk/flow_eco.mk), the project's own checks of the targets that sign-off
+# does not measure, and the hand-off views (mk/handoff.mk).
 SIGNOFF_LEVELS := pewter_lane pewter_ingest pewter_ttc
 # Options of every sign-off run: SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
 # --release applies the release bars. The top is run on 4 cores, within the machine's memory.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS_pewter_ttc := -j 4
+SIGNOFF_STATUS := build/signoff-status
 
-.PHONY: signoff signoff-levels own-checks vt-share
-signoff: own-checks handoff
+.PHONY: signoff signoff-levels own-checks vt-share $(addprefix signoff-,$(SIGNOFF_LEVELS) $(ECO_LEVELS))
+signoff: own-checks eco-own-checks handoff
 
-signoff-levels: pnr-pewter_lane pnr-pewter_ingest pnr-pewter_ttc
-	status=0; $(foreach level,$(SIGNOFF_LEVELS),signoff run signoff/$(level).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_$(level)) || status=1;) \
-	exit $$status
+# A partition's run starts once its own layout is done, beside the top's layout. The top's run reads both
+# partitions' runs in its levels check. Each run leaves its exit status, so that one failed run does not
+# stop the others, and signoff-levels fails if any failed.
+signoff-pewter_lane: pnr-pewter_lane
+signoff-pewter_ingest: pnr-pewter_ingest
+signoff-pewter_ttc: pnr-pewter_ttc signoff-pewter_lane signoff-pewter_ingest
+$(addprefix signoff-,$(SIGNOFF_LEVELS) $(ECO_LEVELS)): signoff-%:
+	@mkdir -p $(SIGNOFF_STATUS)
+	status=0; signoff run signoff/$*.toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_$*) || status=1; echo $$status > $(SIGNOFF_STATUS)/$*
+
+signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  test "$$(cat $(SIGNOFF_STATUS)/$$level)" = 0 || { echo "sign-off of $$level failed"; status=1; }; \
+	done; exit $$status
 
 # Each own check runs, and the target fails if any of them failed.
 OWN_CHECKS := ring-latency xcheck scan-flush flat-timing clock-insertion vt-share check-floorplan \

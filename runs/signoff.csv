@@ -13,6 +13,20 @@ pewter_ingest,setup_slack_ns,0.057392
 pewter_ingest,synth_cells,8543
 pewter_ingest,timed_endpoints,15422
 pewter_ingest,wire_length_um,54515.7
+pewter_ingest_eco,bench_allmatch_frame_cycles,1116
+pewter_ingest_eco,bench_frame_cycles,1122
+pewter_ingest_eco,cell_area_um2,1813.21
+pewter_ingest_eco,core_area_um2,2924.16
+pewter_ingest_eco,die_area_um2,3064.42
+pewter_ingest_eco,excepted_endpoints,0
+pewter_ingest_eco,exceptions,1
+pewter_ingest_eco,hold_slack_ns,0.006279
+pewter_ingest_eco,period_ns,0.941
+pewter_ingest_eco,power_mw,11.047
+pewter_ingest_eco,setup_slack_ns,0.069264
+pewter_ingest_eco,synth_cells,8404
+pewter_ingest_eco,timed_endpoints,15422
+pewter_ingest_eco,wire_length_um,55278.4
 pewter_lane,bench_allmatch_frame_cycles,1116
 pewter_lane,bench_frame_cycles,1122
 pewter_lane,cell_area_um2,4332.72
@@ -42,3 +56,18 @@ pewter_ttc,setup_slack_ns,0.03815
 pewter_ttc,synth_cells,19221
 pewter_ttc,timed_endpoints,39058
 pewter_ttc,wire_length_um,416120
+pewter_ttc_eco,bench_allmatch_frame_cycles,1116
+pewter_ttc_eco,bench_frame_cycles,1122
+pewter_ttc_eco,cell_area_um2,5346.68
+pewter_ttc_eco,core_area_um2,62689.8
+pewter_ttc_eco,die_area_um2,63805.1
+pewter_ttc_eco,excepted_endpoints,8
+pewter_ttc_eco,exceptions,7
+pewter_ttc_eco,hold_slack_ns,0.010151
+pewter_ttc_eco,max_delays_ns,0.941
+pewter_ttc_eco,period_ns,0.941
+pewter_ttc_eco,power_mw,218.618
+pewter_ttc_eco,setup_slack_ns,0.03815
+pewter_ttc_eco,synth_cells,19221
+pewter_ttc_eco,timed_endpoints,39058
+pewter_ttc_eco,wire_length_um,416120

@@ -1,5 +1,6 @@
 """Writes the sign-off verdict listing of each level from the printed output of make signoff: every check's
-result line, the figures and the verdict, without the notes.
+result line, the mutant survivors that the mutants check notes, the figures and the verdict, without the
+other notes.
 
 Usage: verdict_listing.py LOG RUN COMMIT OUTDIR LEVEL...
 Stops with an error if a level has no verdict in LOG or printed a check line twice.
@@ -8,8 +9,9 @@ import re
 import sys
 from pathlib import Path
 
-CHECK = re.compile(r"^(PASS|FAIL|N/A|OPEN)\s{2,}(\S+)\s")
+CHECK = re.compile(r"^(PASS|FAIL|ERROR|N/A|OPEN)\s{2,}(\S+)\s")
 VERDICT = re.compile(r"^SIGNOFF (\S+) (\S+):")
+SURVIVOR = re.compile(r"^\s+note: survivor \d+ ")
 
 
 def main(log, run, commit, outdir, levels):
@@ -21,7 +23,8 @@ def main(log, run, commit, outdir, levels):
         if not match:
             continue
         level = match.group(2)
-        block = [text for text in lines[start:index] if CHECK.match(text) or text.startswith("figures: ")]
+        block = [text for text in lines[start:index]
+                 if CHECK.match(text) or SURVIVOR.match(text) or text.startswith("figures: ")]
         names = [CHECK.match(text).group(2) for text in block if CHECK.match(text)]
         if len(names) != len(set(names)):
             sys.exit(f"verdict_listing: {level} printed a check twice in {log}")
