@@ -2,22 +2,30 @@
 EARLY_LEVELS := pewter_lane pewter_ingest pewter_ttc
 $(foreach level,$(EARLY_LEVELS),$(eval EARLY_INPUT_$(level) ?= build/$(level)/1_synth.v))
 
-.PHONY: ci-early $(addprefix early-,$(EARLY_LEVELS))
-ci-early: $(addprefix early-,$(EARLY_LEVELS))
+.PHONY: ci-early $(addprefix early-,$(EARLY_LEVELS)) early-pewter_ingest_eco
+ci-early: $(addprefix early-,$(EARLY_LEVELS)) early-pewter_ingest_eco
+
+# release 1.1's ingest, on the synthesis of the patched RTL
+early-pewter_ingest_eco: build/eco/pewter_ingest/1_synth.v
+	signoff run signoff/pewter_ingest_eco.toml --early $< --out build/signoff-early/pewter_ingest_eco
 
 $(addprefix early-,$(EARLY_LEVELS)): early-%: build/%/synth_report.txt
 	signoff run signoff/$*.toml --early $(EARLY_INPUT_$*) --out build/signoff-early/$*
 
-# The landing check: the function checks at the top, the lane (the main partition) through global
-# placement with its floorplan check, the placed lane proved equal to its RTL, and the early run of
-# every level, the lane on its placed layout.
+# The landing check: the function checks at the top, of release 1.0 and of 1.1, the lane (the main
+# partition) through global placement with its floorplan check, the placed lane proved equal to its RTL,
+# and the early run of every level, the lane on its placed layout.
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-placed-equiv
-ci: ci-function ci-early check-floorplan-pewter_lane ci-placed-equiv ring-latency
+.PHONY: ci ci-function ci-eco-function ci-placed-equiv
+ci: ci-function ci-eco-function ci-early check-floorplan-pewter_lane ci-placed-equiv ring-latency
 
 ci-function:
 	signoff run signoff/pewter_ttc.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
+
+# release 1.1's engine: the patched RTL and bench
+ci-eco-function: eco-sources
+	signoff run signoff/pewter_ttc_eco.toml --only lock,design,bench --out $(CI_OUT)/eco-function
 
 early-pewter_lane: EARLY_INPUT_pewter_lane = build/pewter_lane/3_place.def
 early-pewter_lane: build/pewter_lane/stamps/place.done

@@ -49,15 +49,15 @@ def sign_off_report(arguments, level):
 
 
 def check_runs(arguments, lines):
-    """Each level's sign-off run must be of the final layouts, views and constraints that are handed off."""
-    layout = Path(arguments.layout)
+    """Each level's sign-off run must be of the files that are handed off: every built file that it read is
+    still as it read it, at the path where it read it."""
     constraints = Path(arguments.constraints)
     for level in levels_of(arguments):
         report = sign_off_report(arguments, level)
         checked = 0
         for name, recorded in report.get("inputs", {}).items():
-            if re.match(r"build/[^/]+/final/", name):
-                path = layout / name[len("build/"):]
+            if name.startswith("build/"):
+                path = Path(name)
             elif name.startswith("constraints/"):
                 path = constraints / name[len("constraints/"):]
             else:
@@ -146,6 +146,18 @@ def collect(arguments):
             copy(layout / level / "final" / f"{level}_{corner.lower()}.lib", handoff / "lib" / f"{level}.{corner}.lib")
             copy(run_folder(arguments, level) / "parasitics" / f"{corner}.spef",
                  handoff / "spef" / f"{level}.{corner}.spef")
+
+    # the engine's GDS and the partitions' abstracts and timing views are the files that the runs judged
+    judged = {recorded for level in levels_of(arguments)
+              for recorded in sign_off_report(arguments, level).get("inputs", {}).values()}
+    views = [handoff / "gds" / f"{arguments.top}.gds"]
+    for level in arguments.partitions:
+        views.append(handoff / "lef" / f"{level}.lef")
+        views.extend(handoff / "lib" / f"{level}.{corner}.lib" for corner in CORNERS)
+    for view in views:
+        if digest(view) not in judged:
+            raise HandoffError(f"{view} is not a file that a sign-off run read")
+    lines.append(f"{len(views)} views are files that the sign-off runs read")
 
     for level in levels_of(arguments):
         ports = port_bits(netlist, level)
