@@ -114,10 +114,10 @@ signoff-eco: $(addprefix signoff-,$(ECO_LEVELS))
 
 # The own checks again with the ECO'd ingest: flat timing in both modes, clock insertion and skew, the
 # scan flush through every chain, the four-state reset run on the patched RTL, the threshold share, and
-# the patched bench, which must fail on release 1.0's ingest.
+# the patched bench, which must fail on release 1.0's ingest and pass on the ECO'd one.
 ECO_FLAT := FLAT_RUN_pewter_ingest=build/signoff/pewter_ingest_eco FLAT_RUN_pewter_ttc=build/signoff/pewter_ttc_eco \
   FLAT_REPORTS=$(ECO_BUILD)/flat
-ECO_OWN_CHECKS := eco-flat-timing eco-clock-insertion eco-scan-flush eco-xcheck eco-vt-share eco-bench
+ECO_OWN_CHECKS := eco-flat-timing eco-clock-insertion eco-scan-flush eco-xcheck eco-vt-share eco-bench eco-bench-netlist
 
 eco-own-checks: signoff-eco
 	$(MAKE) -k $(ECO_OWN_CHECKS)
