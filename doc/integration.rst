@@ -8,14 +8,20 @@ facing the DMA. This page gives what the chip needs to place, clock, reset,
 power and test an engine. The ports and their behaviour are specified in the
 interface specification (``interface.rst``), and the budgets are derived in
 the plan (``plan.rst``). Figures marked with a run come from that run's
-reports, which ``runs/release-1.0.rst`` lists with its commit.
+reports, which ``runs/release-1.1.rst`` and ``runs/release-1.0.rst`` list with
+their commits.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view into ``build/handoff/`` from the layouts
-and the sign-off runs that ``make signoff`` made, with a list of the files and
-the commit that built them (``MANIFEST``) and the checks it ran
+Release 1.1 is release 1.0 with one functional ECO inside the ingest, which
+makes ``STATUS.RETAINED`` count the incoming frame from its first accepted
+event (``runs/eco-02.rst``). The engine's ports, pins, outline, abstract and
+constraints are release 1.0's, and the top's own layout is unchanged. ``make
+handoff`` writes release 1.1's views into ``build/handoff/`` from the layouts
+in ``build/eco/`` and the sign-off runs that ``make signoff`` made, and ``make
+handoff-1.0`` writes release 1.0's into ``build/handoff-1.0/``. Each comes
+with a list of the files and the commit that built them (``MANIFEST``) and the checks it ran
 (``checks.txt``). It stops with an error when a view is missing, a corner was
 not written or a file fails to read.
 

@@ -11,26 +11,26 @@ and the draw are unchanged, and each mutant keeps its number.
 Each mutation was also applied by hand to a copy of the RTL and the bench built on it as the sign-off bench
 check builds it. The table gives the run and the first failure that each printed.
 
-========  ====================================================  ============  ==========================================
-Mutant    Change                                                Run           Failure
-========  ====================================================  ============  ==========================================
-lane 5    carry constant of ``u_saturate_odd`` inverted         window        band beat 9 of frame 21 (lag 1, regions 0
-                                                                              and 1): 0x0041b9db0041bf4e expected,
-                                                                              0x0001b9db0041bf4e seen
-lane 22   the same in ``u_saturate_even``                       window        the same beat, 0x0041b9db0001bf4e seen
-lane 10   ``sum_read`` bit 19 stuck at 0                        window        band beats 9 and 41 (lags 1 and 2) in both
-                                                                              regions
-lane 98   ``a_valid[1]`` stuck at 0 in ``retire_a1``            allmatch      frame 87 took 3,024 cycles, above the
-                                                                              2,200-cycle budget
-ingest 2  ``frame_complete`` stuck at 1 in entry 4's gate       core_reset    band beat 1005 (lag 32): 0x26d expected,
-                                                                              0 seen
-ingest 13 ``g_entry[16].count[12]`` stuck at 0                  drops         frame 16's record: 4,096 events expected,
-                                                                              0 seen
-ingest 23 ``~has_space`` inverted in the flush's space wait     evict         the outputs stopped with 33 result beats
-                                                                              expected
-ingest 90 ``~head_last`` stuck at 1 in ``head_done``            evict         unexpected result beat 0x0000000b00000001
-ingest 19 ``job_base[4]`` stuck at 0 between job beats          none          equivalent at the ports, see below
-========  ====================================================  ============  ==========================================
+=========  ====================================================  ============  ============================================
+Mutant     Change                                                Run           Failure
+=========  ====================================================  ============  ============================================
+lane 5     carry constant of ``u_saturate_odd`` inverted         window        band beat 9 of frame 21 (lag 1, regions 0
+                                                                               and 1): 0x0041b9db0041bf4e expected,
+                                                                               0x0001b9db0041bf4e seen
+lane 22    the same in ``u_saturate_even``                       window        the same beat, 0x0041b9db0001bf4e seen
+lane 10    ``sum_read`` bit 19 stuck at 0                        window        band beats 9 and 41 (lags 1 and 2) in both
+                                                                               regions
+lane 98    ``a_valid[1]`` stuck at 0 in ``retire_a1``            allmatch      frame 87 took 3,024 cycles, above the
+                                                                               2,200-cycle budget
+ingest 2   ``frame_complete`` stuck at 1 in entry 4's gate       core_reset    band beat 1005 (lag 32): 0x26d expected,
+                                                                               0 seen
+ingest 13  ``g_entry[16].count[12]`` stuck at 0                  drops         frame 16's record: 4,096 events expected,
+                                                                               0 seen
+ingest 23  ``~has_space`` inverted in the flush's space wait     evict         the outputs stopped with 33 result beats
+                                                                               expected
+ingest 90  ``~head_last`` stuck at 1 in ``head_done``            evict         unexpected result beat 0x0000000b00000001
+ingest 19  ``job_base[4]`` stuck at 0 between job beats          none          equivalent at the ports, see below
+=========  ====================================================  ============  ============================================
 
 The new cases:
 

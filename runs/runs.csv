@@ -58,3 +58,6 @@ ports-01,pewter_ttc,handoff,,,,,,,ports-01.rst,output port delays against a refe
 build-03,all,signoff,,,,,,,release-1.0.rst,make signoff --release from an empty build at bad2f3f: stopped at top placement (1901 unconstrained endpoints); lane SS view written while TT rewrote the shared view constraints; fixed in ae73958
 release-1.0,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.0.rst,make signoff --release from an empty build at ae73958 (123.6 min): SIGNOFF PASS lane (31.2/10.3) ingest (69.3/6.3) top (38.2/10.2); own checks incl. every floorplan pass; flat func SS +30.9/+20.6 FF +214.0/+10.2; insertion 564.5 skew 77.2; hand-off within 0.05 ps
 saturate-01,pewter_ttc,simulation,,,,,,,saturate-01.rst,make saturation at 7097fe3: lag-1 region-0 accumulator saturated at frame 1118 in a 4096-frame window at the ports; wrapping copy fails on band beat 9; 15 min 20 s
+mutants-01,pewter_lane+pewter_ingest,mutants,,,,,,,mutants-01.rst,signoff --only mutants on the new bench (lane 78c9e92 and ingest 726278f): lane 30/30 and 20/20; ingest 29/30 and 20/20; ingest survivor 19 argued equivalent at the ports
+eco-02,pewter_ingest,eco,69.3,0,6.3,0,0,1813.2,eco-02.rst,functional ECO of STATUS.RETAINED on release 1.0's routed ingest: AO32 _13234_ replaced by an AO21 and a two-site filler; 7 nets routed again; cells_moved 0 cells_added 1 cells_removed 1
+release-1.1,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.1.rst,make -j3 signoff --release from an empty build at 31c0694 (120.3 min): SIGNOFF PASS lane ingest top (1.0) and ingest_eco top_eco (1.1); own checks of both pass; flat 1.1 func SS +30.9/+28.1 FF +213.6/+10.2; hand-off equal
