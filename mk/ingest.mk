@@ -1,6 +1,6 @@
 INGEST_BUILD := build/ingest
 INGEST_SEED ?= 1
-INGEST_TESTS ?= registers basic short dump saturation core_reset evict
+INGEST_TESTS ?= registers basic short dump saturation core_reset evict window_start
 
 INGEST_FILES := $(KIT_CELL_MODELS) \
                 tb/macros/fakeram7_64x28.sv \
@@ -28,3 +28,43 @@ ingest-test: ingest-lint
 	  $(call simulate,$(INGEST_BUILD)/files.f,ingest_tb,$(INGEST_SEED),+test=$$test) 2>&1 | tee $(INGEST_BUILD)/$$test.log || exit 1; \
 	  grep -q "^PASS ingest_tb $$test" $(INGEST_BUILD)/$$test.log || exit 1; \
 	done
+
+# The WINDOW write at a window start, on rtl/ and on release 1.1's RTL, and on a copy of release
+# 1.1's RTL whose window setting reaches the sequencer a cycle late, which must fail at the write
+# stored one cycle before the start.
+INGEST_WINDOW_BUILD := $(INGEST_BUILD)/window_start
+INGEST_WINDOW_FAULT := tests/faults/window_setting_late.patch
+INGEST_WINDOW_CAUGHT := WINDOW stored -1 cycles from the window start
+
+.PHONY: ingest-window-start
+ingest-window-start: ingest-lint $(ECO_BUILD)/src.done
+	rm -rf $(INGEST_WINDOW_BUILD)
+	mkdir -p $(INGEST_WINDOW_BUILD)/faulty
+	cp -r $(ECO_SOURCE)/rtl $(INGEST_WINDOW_BUILD)/faulty/
+	cd $(INGEST_WINDOW_BUILD)/faulty && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch --quiet \
+	  < $(CURDIR)/$(INGEST_WINDOW_FAULT)
+	cp $(INGEST_BUILD)/files.f $(INGEST_WINDOW_BUILD)/rtl.f
+	sed 's|^rtl/|$(ECO_SOURCE)/rtl/|' $(INGEST_BUILD)/files.f > $(INGEST_WINDOW_BUILD)/release-1.1.f
+	sed 's|^rtl/|$(INGEST_WINDOW_BUILD)/faulty/rtl/|' $(INGEST_BUILD)/files.f > $(INGEST_WINDOW_BUILD)/faulty.f
+	@failed=0; \
+	for sources in rtl release-1.1 faulty; do \
+	  log=$(INGEST_WINDOW_BUILD)/$$sources.log; \
+	  start=$$(date +%s.%N); \
+	  $(call simulate,$(INGEST_WINDOW_BUILD)/$$sources.f,ingest_tb,$(INGEST_SEED),+test=window_start) > $$log 2>&1; \
+	  status=$$?; \
+	  seconds=$$(printf '%.1f' $$(echo "$$(date +%s.%N) - $$start" | bc)); \
+	  if [ $$sources != faulty ]; then \
+	    if [ $$status = 0 ] && grep -q '^PASS ingest_tb window_start' $$log; then \
+	      echo "ingest-window-start $$sources: pass in $$seconds s"; \
+	    else \
+	      echo "ingest-window-start $$sources: FAIL in $$seconds s (see $$log)"; failed=1; \
+	    fi; \
+	  elif grep -q '^PASS ingest_tb' $$log; then \
+	    echo "ingest-window-start faulty: FAIL, passed with the late window setting"; failed=1; \
+	  elif [ $$status != 0 ] && grep -q '^FAIL ingest_tb window_start' $$log && grep -q '$(INGEST_WINDOW_CAUGHT)' $$log; then \
+	    echo "ingest-window-start faulty: fails as it should in $$seconds s: $$(grep -m1 -o '$(INGEST_WINDOW_CAUGHT).*' $$log)"; \
+	  else \
+	    echo "ingest-window-start faulty: FAIL in $$seconds s, ended without the late write's error (see $$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed

@@ -166,6 +166,7 @@ module ingest_tb;
   int          jobs_seen = 0;
   int          absent_frames [int];
   bit          band_saturation_expected = 1'b0;
+  int          band_lengths [$];
 
   task automatic fail(input string message);
     errors++;
@@ -415,6 +416,7 @@ module ingest_tb;
           end
         end
       end
+      band_lengths.push_back(beats[0].data[28:16]);
       window_first_frame <= last + 1;
       bands_received <= bands_received + 1;
     end else begin
@@ -522,7 +524,7 @@ module ingest_tb;
           if (job_frame >= frames_sent || job_count != accepted[job_frame].size() || !job_present) begin
             fail($sformatf("job %0d has count %0d", job_frame, job_count));
           end
-          if (job_frame == window_start_next) begin
+          if (job_frame == window_start_next && !window_length_expected.exists(job_frame)) begin
             window_length_expected[job_frame] = window_setting + 1;
           end
           job_base_of[job_frame] = job_base;
@@ -1076,6 +1078,145 @@ module ingest_tb;
     check_counters(4);
   endtask
 
+  // WINDOW written near the edge at which the first window after a core reset starts. That edge
+  // is the one at which BUSY rises, and the write is stored at the edge at which csr_awready rises.
+  localparam logic [31:0] WINDOW_BEFORE = 32'd1;
+  localparam logic [31:0] WINDOW_AFTER = 32'd2;
+  localparam int          FIRST_FRAME_AT = 320;
+
+  time core_edge;
+  time release_time;
+  time start_edge;
+  time store_edge;
+  bit  watch_window = 1'b0;
+  bit  busy_last = 1'b0;
+  bit  awready_last = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_edge = $time;
+  end
+
+  always @(negedge core_clk) begin
+    if (watch_window) begin
+      if (csr_awready && !awready_last && store_edge == 0) begin
+        store_edge = core_edge;
+      end
+      if (u_dut.busy && !busy_last && start_edge == 0) begin
+        start_edge = core_edge;
+        window_length_expected[0] = ((store_edge != 0 && store_edge < start_edge) ? WINDOW_AFTER : WINDOW_BEFORE) + 1;
+      end
+    end
+    busy_last = u_dut.busy;
+    awready_last = csr_awready;
+  end
+
+  function automatic int cycles_from_release(input time edge_time);
+    return int'((edge_time - release_time) / 4);
+  endfunction
+
+  function automatic bit lite_edge_at(input int cycles);
+    return ((release_time + 4 * cycles - 2) % 8) == 0;
+  endfunction
+
+  // one trial: a core reset released phase cycles after a lite_clk edge, frame 0 of two full beats
+  // offered a fixed time later, and the write offered at the lite_clk edge write_at cycles after
+  // the release
+  task automatic window_trial(input int phase, input int write_at, output int start_at, output int presented_at,
+                              output int store_at);
+    int expected_first;
+    rst_n <= 1'b0;
+    lite_write(8'h04, WINDOW_BEFORE, 4'hF, 2'b00);
+    @(posedge lite_clk);
+    repeat (16 + phase) begin
+      @(posedge core_clk);
+    end
+    rst_n <= 1'b1;
+    release_time = $time;
+    accepted.delete();
+    present_seen.delete();
+    window_length_expected.delete();
+    absent_frames.delete();
+    band_lengths.delete();
+    frames_sent = 0;
+    drops_expected = 0;
+    records_received <= 0;
+    bands_received <= 0;
+    window_first_frame <= 0;
+    start_edge = 0;
+    store_edge = 0;
+    watch_window = 1'b1;
+
+    fork
+      begin
+        while ($time < release_time + 4 * FIRST_FRAME_AT) begin
+          @(posedge core_clk);
+        end
+        if (first_ready_cycle < 0) begin
+          fail("ev_tready had not risen when frame 0 was offered");
+        end
+        send_random_frames(1, 4, 4, 2, 1'b0);
+        send_random_frames(5, 2, 8, 2, 1'b0);
+      end
+      begin
+        while ($time + 8 < release_time + 4 * write_at) begin
+          @(posedge lite_clk);
+        end
+        presented_at = cycles_from_release($time + 8);
+        lite_write(8'h04, WINDOW_AFTER, 4'hF, 2'b00);
+      end
+    join
+    drain(100000);
+    watch_window = 1'b0;
+
+    start_at = cycles_from_release(start_edge);
+    store_at = cycles_from_release(store_edge);
+    expected_first = ((store_at < start_at) ? WINDOW_AFTER : WINDOW_BEFORE) + 1;
+    $display("reset phase %0d: window start at cycle %0d, WINDOW stored at %0d (%0d), first window of %0d frames",
+             phase, start_at, store_at, store_at - start_at, band_lengths.size() > 0 ? band_lengths[0] : 0);
+    if (start_edge == 0 || store_edge == 0) begin
+      fail("the window start or the WINDOW write was not seen");
+    end else if (band_lengths.size() != 2 || band_lengths[0] != expected_first || band_lengths[1] != WINDOW_AFTER + 1) begin
+      string lengths;
+      lengths = "";
+      foreach (band_lengths[i]) begin
+        lengths = {lengths, (i == 0) ? "" : " and ", $sformatf("%0d", band_lengths[i])};
+      end
+      fail($sformatf("WINDOW stored %0d cycles from the window start: windows of %s frames, expected %0d and %0d",
+                     store_at - start_at, lengths, expected_first, WINDOW_AFTER + 1));
+    end
+  endtask
+
+  // A first trial in each reset phase stores the write well after the window start, which finds
+  // the start and the write's own delay. The next trials place the store edge from two cycles
+  // before the start to two after, on the lite_clk edges that this phase allows.
+  task automatic test_window_start();
+    int start_at;
+    int presented_at;
+    int store_at;
+    int write_delay;
+    int write_at;
+    int reached [int];
+    for (int phase = 0; phase < 2; phase++) begin
+      window_trial(phase, FIRST_FRAME_AT + 64, start_at, presented_at, store_at);
+      write_delay = store_at - presented_at;
+      for (int offset = -2; offset <= 2; offset++) begin
+        write_at = start_at + offset - write_delay;
+        if (lite_edge_at(write_at)) begin
+          window_trial(phase, write_at, start_at, presented_at, store_at);
+          if (store_at - start_at != offset) begin
+            fail($sformatf("WINDOW stored %0d cycles from the window start, %0d intended", store_at - start_at, offset));
+          end
+          reached[store_at - start_at] = 1;
+        end
+      end
+    end
+    for (int offset = -2; offset <= 2; offset++) begin
+      if (!reached.exists(offset)) begin
+        fail($sformatf("no WINDOW write was stored %0d cycles from a window start", offset));
+      end
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "basic";
@@ -1089,6 +1230,7 @@ module ingest_tb;
       "saturation": test_saturation();
       "registers": test_registers();
       "core_reset": test_core_reset();
+      "window_start": test_window_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("frames %0d, records %0d, band records %0d, drops %0d, frames evicted %0d, cycles %0d",
