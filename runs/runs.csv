@@ -61,3 +61,4 @@ saturate-01,pewter_ttc,simulation,,,,,,,saturate-01.rst,make saturation at 7097f
 mutants-01,pewter_lane+pewter_ingest,mutants,,,,,,,mutants-01.rst,signoff --only mutants on the new bench (lane 78c9e92 and ingest 726278f): lane 30/30 and 20/20; ingest 29/30 and 20/20; ingest survivor 19 argued equivalent at the ports
 eco-02,pewter_ingest,eco,69.3,0,6.3,0,0,1813.2,eco-02.rst,functional ECO of STATUS.RETAINED on release 1.0's routed ingest: AO32 _13234_ replaced by an AO21 and a two-site filler; 7 nets routed again; cells_moved 0 cells_added 1 cells_removed 1
 release-1.1,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.1.rst,make -j3 signoff --release from an empty build at 31c0694 (120.3 min): SIGNOFF PASS lane ingest top (1.0) and ingest_eco top_eco (1.1); own checks of both pass; flat 1.1 func SS +30.9/+28.1 FF +213.6/+10.2; hand-off equal
+guards-01,pewter_ttc+pewter_ingest,simulation,,,,,,,guards-01.rst,make guard-checks and make ingest-window-start at e4ce2ce on release 1.1 sources: 3 guards each fail once alone on an altered copy (18.0 s); WINDOW stored at -2..+2 cycles from a window start passes on rtl and 1.1; late-setting copy fails at -1 (2.0 s)
