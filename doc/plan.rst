@@ -708,3 +708,136 @@ Cells and nets carry a 5% derate, early and late. The SRAMs have a typical
 timing view only, so they carry 10% (the banks' 50 ps hold becomes 55 ps), and
 every figure that rests on an SRAM's timing is an estimate. Setup and hold are
 closed flat in both modes, with extracted parasitics across both levels.
+
+Speed grade 1.2 GHz
+-------------------
+
+Release 2.0 is the engine at ``core_clk`` 833 ps and ``lite_clk`` 1,666 ps,
+with release 1.1's RTL, outlines, pins and pin order, so that it fits the
+1.0625 GHz grade's slot. Every other figure of this plan holds unchanged: the
+uncertainty, the port budgets in picoseconds, the neighbours at the 595 ps cap,
+the insertion and skew caps, the SLVT share, the bank latency, the frame budget
+in cycles, the IR shares, the layers and the channels. Only synthesis,
+placement, the clock trees and the wiring are new, and the grade's settings,
+constraints and build folder (``build/1200``) stand apart from release 1.x's,
+which must rebuild unchanged.
+
+Budgets
+~~~~~~~
+
+Every path class loses 108 ps against release 1.1. At the slow corner a
+register-to-register path has 805 ps for clock-to-output, logic, setup and
+skew, after the 28 ps of setup uncertainty.
+
+==============================================================  ============  ==============
+Path class                                                      1.1, 941 ps   Estimate, 833
+==============================================================  ============  ==============
+lane, band accumulator add to its write register                +31.2 ps      about -77 ps
+lane, product select to the region sum registers                +40.8 ps      about -67 ps
+ingest, output ports                                            +61.7 ps      about -46 ps
+top, ``res_tready`` to the result data registers                +49.1 ps      about -59 ps
+top, ``lite_phase`` to the phase register                       +94.5 ps      about -14 ps
+top, between partitions (a lane's ``band_valid`` to ``band_data``)  +92.6 ps  about -15 ps
+flat, functional mode                                           +30.9 ps      about -77 ps
+``lite_clk`` to ``lite_clk``                                    +407.7 ps     about +190 ps
+==============================================================  ============  ==============
+
+About 8 to 10% of each register-to-register path must go. The means, in order
+of preference, are synthesis at the new period with delay-driven mapping and a
+parallel-prefix adder where a carry chain binds, SLVT cells on the critical
+cones, sizing and placement, and useful skew where the insertion cap and the
+port registers leave room. The band accumulator's 64-bit add is a ripple of
+full-adder and majority cells of about 570 ps in release 1.1, and a
+parallel-prefix form takes it to about 7 levels of logic.
+
+Ports
+~~~~~
+
+The neighbours are clocked at the cap, 595 ps at SS, and their clock carries
+the 5% derate, so they launch as late as 624.8 ps and capture as early as
+565.3 ps after their edge. In release 1.x the port delays count from a register
+of the engine at its mean arrival, and a timer that follows that reference into
+the engine's own tree credits clock reconvergence for the part of the tree that
+the launching register shares with it, though the detector and the DMA share
+none of it. The grade's constraints therefore clock the port delays from a
+virtual clock, ``neighbour_clk``, with the cap's latency at each corner and the
+derate on it, so that no credit is taken and no register is chosen. The
+budgets stay as the specification gives them (376 ps on ``ev_``, 470 ps on
+``res_``, 850 ps on ``csr_``).
+
+``res_tready`` is launched at 624.8 ps and reaches the pin at 1,094.8 ps. A
+register clocked at the engine's mean arrival, early-derated to about 455 ps,
+captures at about 1,288 ps, so the pin has about 128 ps to a D pin after setup
+and uncertainty. Release 1.1 spends 198 ps from the pin to the result data
+registers on cells that are already SLVT, because the ready enables the load
+of 65 data registers. The result stage is therefore restructured (below).
+
+``lite_phase`` comes from the chip's divider at the neighbours' edge and has
+no logic to trim. The phase register is clocked about 140 ps after the clock
+pin and captures one period later, against data at 624.8 + 376 ps, which
+misses by about 50 ps. Its clock is delayed by a further 40 to 60 ps, and its
+input buffer is a fast one. The ``lite_clk`` insertion then rises to about
+575 to 600 ps against the 714 ps cap, and the fast corner's 90 ps of hold on
+that pin gives the delay. The 137 status and counter bits that pass from
+``core_clk`` to the ``lite_clk`` read path and the lite-to-core transfers are
+timed again with the later lite tree.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition keeps 280 ps of the period for its own port register and the
+wire to its pin, as in release 1.1, and the top takes the rest. The budgets
+are 553 ps on ``core_clk`` and 1,386 ps on ``lite_clk`` (``lite_rst_n``), so
+the 108 ps falls on the top's paths between the partitions. The ingest's
+engine-facing budgets keep the engine's plus 80 ps (456 ps on ``ev_``, 930 ps
+on ``csr_``).
+
+Result stage
+~~~~~~~~~~~~
+
+The output register and the skid entry of release 1.1 become a two-entry
+buffer, ``E0`` and ``E1``, each holding ``{tlast, tdata}``. A select register
+``show`` names the entry on the ports, so ``res_tdata`` and ``res_tlast`` are
+a multiplexer of the two entries, and ``out_tvalid`` and ``skid_valid`` keep
+their meaning. A beat leaves the queue exactly as before, whenever the skid
+entry is empty, and is written into ``E[show]`` when ``out_tvalid`` is low and
+into the other entry when it is high. The entries' write enables therefore come
+from registers and the queue alone. ``show`` toggles when a beat is taken
+(``out_tvalid`` and ``out_tready``) and another is ready, either in the other
+entry or leaving the queue in that cycle. After the last beat is taken,
+``show`` stays, so the ports keep the taken beat's data, as release 1.1's
+output register does.
+
+``res_tready`` then reaches ``out_tvalid``, ``skid_valid`` and the copies of
+``show``, which is duplicated so that each copy selects about 16 bits. The
+entries, ``show`` and the valid bits are reset as release 1.1's output
+register is, so the ports read zero after reset. The queue, its count and
+``in_tready`` are unchanged, so every port of the stage keeps release 1.1's
+value in every cycle.
+
+Hold, power and area
+~~~~~~~~~~~~~~~~~~~~
+
+More SLVT shortens the fast corner's data paths, and release 1.1's flat FF
+hold is +10.2 ps, so hold is repaired at every level with the neighbours at
+the cap. The SRAM powers scale with the clock (5.65 mW per 256x64, 3.39 mW per
+256x32 and 1.13 mW per 64x28, about 120 mW), and release 1.1's IR figures
+scaled by 1.13 give about 2.1% at the top against 2.5%, 0.29% in the lane and
+0.47% in the ingest against 0.5%. Release 1.1 uses 0.7 to 3.2% SLVT against the
+28% allowed.
+
+The outlines stay, so a synthesis that grows the cell area raises the starting
+utilization, which the floorplan check holds within 2 points of 54% and 52%.
+That leaves the ingest about 2% of its cell area, the lane about 4% and the top
+about 1.3 points, so prefix adders and upsizing are kept to the cones that
+bind. A level that still leaves the window is listed with its figure.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 is a new base layer set, so it carries spare cells for later
+metal-only fixes: about 1% of each level's cells in groups of about ten, spread
+over the core, of inverters, buffers, two-input NAND and NOR, AOI and OAI, XOR
+and scan flops, with their inputs tied low. They are created after global
+placement and legalized with the logic. The integration notes list them by
+type and level.
