@@ -1,5 +1,7 @@
 PNR_LEVELS ?= pewter_lane pewter_ingest
 PNR_BUILD ?= build
+PNR_NEIGHBOURS ?= constraints/neighbours.tcl
+PNR_HASH_EXTRA ?=
 PNR_STAGES := floorplan scan_swap place cts route eco finish
 PNR_CORNERS := ss tt ff
 ASAP7 := $(FLOW_HOME)/platforms/asap7
@@ -31,8 +33,8 @@ define pnr_stage_rules
 $(PNR_BUILD)/$(1)/stamps/$(2).hash: FORCE $$(if $$(stage_previous.$(2)),$(PNR_BUILD)/$(1)/stamps/$$(stage_previous.$(2)).hash)
 	@mkdir -p $$(@D)
 	@{ echo '$$(PNR_RUN)'; \
-	   sha256sum flow/common.tcl flow/$(2).tcl $(stage_extra.$(2)) $$(sort $$(wildcard flow/$(1)/*)) $$(PNR_SDC_$(1)) constraints/neighbours.tcl \
-	     $$(wildcard $$(PNR_HOOKS)/$(2).tcl) \
+	   sha256sum flow/common.tcl flow/$(2).tcl $(stage_extra.$(2)) $$(sort $$(wildcard flow/$(1)/*)) $$(PNR_SDC_$(1)) $$(PNR_NEIGHBOURS) \
+	     $$(wildcard $$(PNR_HOOKS)/$(2).tcl) $$(PNR_HASH_EXTRA) \
 	     $$(PNR_INPUTS_$(1)) \
 	     $$(if $$(stage_previous.$(2)),$(PNR_BUILD)/$(1)/stamps/$$(stage_previous.$(2)).hash,$$(PNR_NETLIST_$(1))) \
 	     | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 > $$@.new

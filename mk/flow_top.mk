@@ -6,7 +6,8 @@ TOP_BUILD := $(PNR_BUILD)/$(TOP_LEVEL)
 # of the top is redone when their content changes. The partitions' layouts are merged into the top's GDS.
 TOP_PARTITION_VIEWS := $(foreach level,$(TOP_PARTITIONS),$(PNR_BUILD)/$(level)/final/$(level).lef \
   $(foreach corner,$(PNR_CORNERS),$(PNR_BUILD)/$(level)/final/$(level)_$(corner).lib))
-PNR_INPUTS_$(TOP_LEVEL) := $(TOP_PARTITION_VIEWS)
+TOP_PNR_INPUTS ?=
+PNR_INPUTS_$(TOP_LEVEL) := $(TOP_PARTITION_VIEWS) $(TOP_PNR_INPUTS)
 PNR_LEF_$(TOP_LEVEL) := $(ASAP7)/lef/fakeram_256x64.lef \
   $(foreach level,$(TOP_PARTITIONS),$(PNR_BUILD)/$(level)/final/$(level).lef)
 PNR_GDS_$(TOP_LEVEL) := $(foreach level,$(TOP_PARTITIONS),$(PNR_BUILD)/$(level)/final/$(level).gds)
@@ -28,11 +29,12 @@ power-sources: $(TOP_BUILD)/stamps/floorplan.done scripts/power_sources.tcl
 # whose folder FLAT_RUN_<level> can name when it ran with --out. FLAT_VIEWS can name a hand-off folder
 # instead, whose one netlist holds every level and whose constraints are written for each mode and corner.
 FLAT_REPORTS ?= $(TOP_BUILD)/flat
-$(foreach level,$(TOP_LEVEL) $(TOP_PARTITIONS),$(eval FLAT_RUN_$(level) ?= build/signoff/$(level)))
+FLAT_CONSTRAINTS ?= $(SYNTH_CONSTRAINTS)
+$(foreach level,$(TOP_LEVEL) $(TOP_PARTITIONS),$(eval FLAT_RUN_$(level) ?= build/signoff/$(level)$(GRADE_SUFFIX)))
 ifeq ($(FLAT_VIEWS),)
 flat_levels = $(foreach level,$(TOP_LEVEL) $(TOP_PARTITIONS),$(level) $(FLAT_RUN_$(level))/layout/final.v \
   $(FLAT_RUN_$(level))/parasitics/$(1).spef)
-flat_sdc = constraints/$(TOP_LEVEL).$(1).sdc
+flat_sdc = $(FLAT_CONSTRAINTS)/$(TOP_LEVEL).$(1).sdc
 else
 flat_levels = $(foreach level,$(TOP_LEVEL) $(TOP_PARTITIONS),$(level) $(FLAT_VIEWS)/netlist/$(TOP_LEVEL).v \
   $(FLAT_VIEWS)/spef/$(level).$(1).spef)
@@ -59,5 +61,5 @@ flat-timing:
 
 clock-insertion:
 	@mkdir -p $(FLAT_REPORTS)
-	LEVELS="$(call flat_levels,SS)" TOP=$(TOP_LEVEL) MODE=func CORNER=SS SDC=constraints/$(TOP_LEVEL).func.sdc \
+	LEVELS="$(call flat_levels,SS)" TOP=$(TOP_LEVEL) MODE=func CORNER=SS SDC=$(FLAT_CONSTRAINTS)/$(TOP_LEVEL).func.sdc \
 	  REPORTS=$(FLAT_REPORTS) $(call pnr_stage,scripts/clock_insertion.tcl,$(FLAT_REPORTS)/clock_insertion.log)

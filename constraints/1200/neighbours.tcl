@@ -1,0 +1,143 @@
+# The detector front end, the DMA and the AXI4-Lite master are clocked at the 595 ps insertion-delay cap at SS.
+# Their latency at TT and FF is that figure scaled by the delay of the tree's BUFx12f_ASAP7_75t_R (20 ps input
+# slew, 23 fF load, mean of rise and fall: 56.25, 40.90 and 30.85 ps in the kit's SS, TT and FF views).
+set neighbour_latency 595.0
+set neighbour_scale {slow 1.0 typical 0.7271 fast 0.5484}
+set neighbour_derate {early 0.95 late 1.05}
+
+# the corner of a timing scene, from sign-off's role, the scene's name or a session's CORNER
+proc corner_role {name} {
+  if {[info exists ::env(SIGNOFF_ROLE)]} {
+    return $::env(SIGNOFF_ROLE)
+  }
+  set texts [list $name]
+  if {[info exists ::env(CORNER)]} {
+    lappend texts $::env(CORNER)
+  }
+  foreach text $texts {
+    switch -regexp -- [string tolower $text] {
+      {^(ss|slow)} { return slow }
+      {^(tt|typ)} { return typical }
+      {^(ff|fast)} { return fast }
+    }
+  }
+  error "neighbours: no corner for timing scene '$name'"
+}
+
+proc loaded_corners {} {
+  set names {}
+  if {[info commands sta::scenes] ne ""} {
+    foreach scene [sta::scenes] {
+      if {[catch {$scene name} name]} {
+        set name $scene
+      }
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Neighbours' clock
+# In a session of one corner, as in sign-off, the flat run and the views, the neighbours have a virtual clock of
+# their own with the cap's latency at that corner, less the engine's tree up to this level's pin (pin_arrival at
+# SS), and the 5% derate on both, so that no timer credits the engine's tree to them. Before the tree the
+# registers are clocked at zero, so the latency is taken less their planned mean arrival. A session that holds several
+# corners has one latency for them all, so there the ports count from the registers' mean arrival plus the
+# neighbours' lead, as in release 1.1, and sign-off judges the result at each corner.
+proc neighbour_leads {clock pin_arrival planned_mean} {
+  set corners [loaded_corners]
+  if {[llength $corners] <= 1} {
+    set role [corner_role [lindex [concat $corners slow] 0]]
+    return [dict create virtual [neighbour_clock $clock $role $pin_arrival $planned_mean]]
+  }
+  set leads {}
+  foreach side {setup output_hold input_hold} {
+    dict set leads $side [neighbour_lead $clock $side $pin_arrival $planned_mean $corners]
+  }
+  return $leads
+}
+
+proc neighbour_clock {clock role pin_arrival planned_mean} {
+  set name neighbour_$clock
+  # a generated clock has no period in OpenSTA until its generated clocks are updated
+  set period [get_property [get_clocks $clock] period]
+  if {$period == 0} {
+    catch {sta::update_generated_clks}
+    set period [get_property [get_clocks $clock] period]
+  }
+  if {$period == 0} {
+    error "neighbours: no period for $clock"
+  }
+  create_clock -name $name -period $period -waveform [list 0 [expr {$period / 2.0}]]
+  set scale [dict get $::neighbour_scale $role]
+  set early [dict get $::neighbour_derate early]
+  set late [dict get $::neighbour_derate late]
+  set latest [expr {($late * $::neighbour_latency - $early * $pin_arrival) * $scale}]
+  set soonest [expr {($early * $::neighbour_latency - $late * $pin_arrival) * $scale}]
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    set latest [expr {$latest - $planned_mean * $scale}]
+    set soonest [expr {$soonest - $planned_mean * $scale}]
+  }
+  set_clock_latency -source -late $latest [get_clocks $name]
+  set_clock_latency -source -early $soonest [get_clocks $name]
+  set_clock_uncertainty -setup 28 [get_clocks $name]
+  set_clock_uncertainty -hold 8 [get_clocks $name]
+  puts [format "neighbour clock %s (%s): %.1f to %.1f ps" $name $role $soonest $latest]
+  return $name
+}
+
+# Lead of the neighbours' clock over this level's registers, in ps, in a session of several corners: the
+# neighbours' latency less the clock arrival at the level's pin and less the mean arrival at the level's own
+# registers. Setup takes the slow corner's lead, input hold the smallest lead, and output hold the largest lead
+# scaled to the fastest corner loaded, so that repair at that corner also covers the slower ones.
+proc neighbour_lead {clock side pin_arrival planned_mean corners} {
+  set fastest 1.0
+  foreach corner $corners {
+    set fastest [expr {min($fastest, [dict get $::neighbour_scale [corner_role $corner]])}]
+  }
+  set leads {}
+  foreach corner $corners {
+    set role [corner_role $corner]
+    if {$side eq "setup" && $role ne "slow"} {
+      continue
+    }
+    set scale [dict get $::neighbour_scale $role]
+    set mean 0.0
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set mean [mean_clock_arrival $clock $corner]
+    }
+    if {$mean == 0.0} {
+      set mean [expr {$planned_mean * $scale}]
+    }
+    set lead [expr {($::neighbour_latency - $pin_arrival) * $scale - $mean}]
+    if {$side eq "output_hold"} {
+      set lead [expr {$lead * $fastest / $scale}]
+    }
+    lappend leads $lead
+  }
+  set lead [tcl::mathfunc::[expr {$side eq "input_hold" ? "min" : "max"}] {*}$leads]
+  puts [format "neighbour lead of %s (%s): %.1f ps" $clock $side $lead]
+  return $lead
+}
+
+# Port delays for a budget: against the neighbours' clock, or against the mean arrival with the lead, where a
+# positive lead makes inputs later and outputs hold longer.
+proc neighbour_input {reference budget leads ports} {
+  if {[dict exists $leads virtual]} {
+    set_input_delay -clock [dict get $leads virtual] -max $budget $ports
+    set_input_delay -clock [dict get $leads virtual] -min 0 $ports
+    return
+  }
+  set_input_delay {*}$reference -max [expr {$budget + max(0.0, [dict get $leads setup])}] $ports
+  set_input_delay {*}$reference -min [expr {min(0.0, [dict get $leads input_hold])}] $ports
+}
+
+proc neighbour_output {reference budget leads ports} {
+  if {[dict exists $leads virtual]} {
+    set_output_delay -clock [dict get $leads virtual] -max $budget $ports
+    set_output_delay -clock [dict get $leads virtual] -min 0 $ports
+    return
+  }
+  set_output_delay {*}$reference -max [expr {$budget + max(0.0, -[dict get $leads setup])}] $ports
+  set_output_delay {*}$reference -min [expr {min(0.0, -[dict get $leads output_hold])}] $ports
+}

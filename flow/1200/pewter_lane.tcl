@@ -1,0 +1,2 @@
+# spare cells
+set spare_share 0.01

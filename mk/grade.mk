@@ -1,0 +1,44 @@
+# Speed grade 1.2 GHz, release 2.0. Its sources are release 1.1's (rtl/ with the ECO's patch, mk/eco.mk) with
+# the grade's own patches in grade1200/ applied after it, and every level is built again in build/1200 by a
+# make of its own with GRADE=1200 (mk/grade/1200.mk). Release 1.x's folders and files are only read.
+GRADE_1200 := build/1200
+GRADE_1200_SOURCE := $(GRADE_1200)/src
+GRADE_1200_PATCHES = $(sort $(wildcard grade1200/*.patch))
+GRADE_1200_MAKE = $(MAKE) GRADE=1200
+
+# release 1.1's routed layout of each level, whose pins the grade keeps
+GRADE_1200_PINS_pewter_lane := build/pewter_lane/final/final.def
+GRADE_1200_PINS_pewter_ingest := build/eco/pewter_ingest/final/final.def
+GRADE_1200_PINS_pewter_ttc := build/pewter_ttc/final/final.def
+GRADE_1200_RELEASE := build/pewter_lane/stamps/finish.done $(ECO_BUILD)/pewter_ingest/stamps/eco.done \
+  build/pewter_ttc/stamps/finish.done
+
+# The copy is redone when release 1.1's copy or a grade patch changes in content or name.
+$(GRADE_1200)/src.hash: FORCE $(ECO_BUILD)/src.done
+	@mkdir -p $(@D)
+	@test -d $(GRADE_1200_SOURCE) || rm -f $@
+	@sha256sum mk/grade.mk $(ECO_BUILD)/src.hash $(GRADE_1200_PATCHES) | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GRADE_1200)/src.done: $(GRADE_1200)/src.hash
+	rm -rf $(GRADE_1200_SOURCE) $(GRADE_1200_SOURCE).new
+	cp -r $(ECO_SOURCE) $(GRADE_1200_SOURCE).new
+	for patch in $(GRADE_1200_PATCHES); do \
+	  (cd $(GRADE_1200_SOURCE).new && patch -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(CURDIR)/$$patch) || exit 1; \
+	done
+	mv $(GRADE_1200_SOURCE).new $(GRADE_1200_SOURCE)
+	cp $< $@
+
+.PHONY: grade-1200-sources
+grade-1200-sources: $(GRADE_1200)/src.done
+
+$(GRADE_1200)/%/pins.txt: scripts/pins_from_def.py FORCE
+	@mkdir -p $(@D)
+	@python3 scripts/pins_from_def.py $(GRADE_1200_PINS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# make grade-1200 TARGET=...: release 1.x's layouts first, whose pins the grade takes, then the target in the
+# grade's own make
+.PHONY: grade-1200
+grade-1200: $(GRADE_1200_RELEASE) $(GRADE_1200)/src.done
+	$(GRADE_1200_MAKE) $(TARGET)

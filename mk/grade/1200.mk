@@ -1,0 +1,24 @@
+# Speed grade 1.2 GHz (release 2.0), read ahead of the rules when make runs with GRADE=1200. The levels keep
+# their names, and every result goes into build/1200: synthesis of the grade's sources (mk/grade.mk), the
+# grade's constraints in constraints/1200 and its stage hooks and settings in flow/1200, on top of the
+# levels' own floorplans and settings, which it shares with release 1.x.
+GRADE_BUILD := build/1200
+GRADE_SUFFIX := _1200
+
+SYNTH_BUILD := $(GRADE_BUILD)
+SYNTH_RTL_DIR := $(GRADE_BUILD)/src/rtl
+SYNTH_CONSTRAINTS := constraints/1200
+SYNTH_SOURCE_DONE := $(GRADE_BUILD)/src.done
+SYNTH_LIMITS_SUFFIX := $(GRADE_SUFFIX)
+
+PNR_BUILD := $(GRADE_BUILD)
+PNR_HOOKS := $(CURDIR)/flow/1200
+PNR_NEIGHBOURS := constraints/1200/neighbours.tcl
+PNR_HASH_EXTRA := $(sort $(wildcard flow/1200/*.tcl))
+
+# Each level keeps release 1.1's pins, taken from that release's routed layout of the level.
+GRADE_LEVELS := pewter_lane pewter_ingest pewter_ttc
+$(foreach level,$(GRADE_LEVELS),$(eval PNR_SDC_$(level) := constraints/1200/$(level).func.sdc))
+$(foreach level,$(GRADE_LEVELS),$(eval PNR_INPUTS_$(level) := $(GRADE_BUILD)/$(level)/pins.txt))
+TOP_PNR_INPUTS := $(GRADE_BUILD)/pewter_ttc/pins.txt
+$(foreach level,$(GRADE_LEVELS),$(eval $(GRADE_BUILD)/$(level)/stamps/floorplan.hash: $(GRADE_BUILD)/$(level)/pins.txt))

@@ -1,0 +1,120 @@
+include = ["signoff/pewter_ttc_1200.limits.toml", "signoff/pewter_ttc.power.toml"]
+design = "design_1200.json"
+
+# Release 2.0, the 1.2 GHz grade: release 1.1's RTL with the grade's patches, laid out anew at every level in
+# release 1.1's outlines and pins. The bumps are release 1.1's, since the top's floorplan is the same.
+[files]
+synth = "build/1200/pewter_ttc/1_synth.v"
+def = "build/1200/pewter_ttc/final/final.def"
+gds = "build/1200/pewter_ttc/final/pewter_ttc.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/1200/pewter_ttc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/1200/pewter_ttc.shift.sdc"]
+
+# port budgets beside the specification's: the lite clock phase and the idle scan pins in
+# functional mode, and every port in shift mode
+[[timing.port]]
+name = "lite_phase"
+modes = ["func"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# the phase register sits beside the clock pin and is clocked ahead of the mean arrival, so that
+# lite_clk, which it drives, stays within its own insertion limit
+[[timing.offset]]
+name = ["u_lite_phase.phase_q*"]
+reason = "lite_clk source register, placed at the clock pin behind the root delay; lite_phase's budget counts from the chip divider's edge at the neighbours' latency"
+
+# SRAMs, at this level and inside the partitions
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/macros/fakeram7_64x28.sv"]
+
+# hardened partitions
+[[macro]]
+name = "pewter_lane"
+lef = "build/1200/pewter_lane/final/pewter_lane.lef"
+gds = "build/1200/pewter_lane/final/pewter_lane.gds"
+lib = { slow = "build/1200/pewter_lane/final/pewter_lane_ss.lib", typical = "build/1200/pewter_lane/final/pewter_lane_tt.lib", fast = "build/1200/pewter_lane/final/pewter_lane_ff.lib" }
+report = "build/signoff/pewter_lane_1200/report.json"
+
+[[macro]]
+name = "pewter_ingest"
+lef = "build/1200/pewter_ingest/final/pewter_ingest.lef"
+gds = "build/1200/pewter_ingest/final/pewter_ingest.gds"
+lib = { slow = "build/1200/pewter_ingest/final/pewter_ingest_ss.lib", typical = "build/1200/pewter_ingest/final/pewter_ingest_tt.lib", fast = "build/1200/pewter_ingest/final/pewter_ingest_ff.lib" }
+report = "build/signoff/pewter_ingest_1200/report.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after the first global placement"
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "scan_mode holds both synchronizers' outputs inactive, so in shift mode the pins reach only the first stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "asynchronous pins, each synchronized by two flops on its own clock"
+
+# faults of this design that the project's own tests must catch; the grade's copy of the sources is made
+# again from the faulty RTL
+[[fault]]
+name = "ring_bank_extra_stage_latency"
+patch = "tests/faults/ring_bank_extra_stage.patch"
+command = "make ring-latency"
+says = "latency differs between banks"
+
+[[fault]]
+name = "ring_bank_extra_stage_bench"
+build = "make grade-1200-sources"
+patch = "tests/faults/ring_bank_extra_stage.patch"
+fails = "bench"
+
+[[fault]]
+name = "ingest_early_admit"
+build = "make grade-1200-sources"
+patch = "tests/faults/ingest_early_admit.patch"
+fails = "bench"
+
+[[fault]]
+name = "result_output_unreset"
+build = "make grade-1200-sources"
+patch = "tests/faults/result_output_unreset.patch"
+fails = "bench"
+
+# the 1.2 GHz grade drops into release 1.1's slot
+[frozen]
+start = "build/pewter_ttc/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
