@@ -1,15 +1,16 @@
-BENCH_BUILD := build/bench
+BENCH_BUILD ?= build/bench
 BENCH_TOP := pewter_ttc_tb
 BENCH_SEED ?= 1
-BENCH_PERIOD_NS := 0.941
+BENCH_PERIOD_NS ?= 0.941
 BENCH_RUNS ?= workload allmatch window dump_arrival evict drops backpressure csr core_reset lite_reset both_resets case
 BENCH_CASE ?= mixed
 
-BENCH_RTL = rtl/pewter_pkg.sv $(filter-out rtl/pewter_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_RTL_DIR ?= rtl
+BENCH_RTL = $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,rtl/pewter_pkg.sv $(filter-out rtl/pewter_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 BENCH_MACROS = $(sort $(wildcard tb/macros/*.sv))
-BENCH_SOURCES := tb/pewter_tb_pkg.sv tb/pewter_ttc_tb.sv
+BENCH_SOURCES ?= tb/pewter_tb_pkg.sv tb/pewter_ttc_tb.sv
 
-XCHECK_BUILD := build/xcheck
+XCHECK_BUILD ?= build/xcheck
 XCHECK_TOP := pewter_xcheck_tb
 
 .PHONY: bench bench-verilator bench-list model-test cases xcheck

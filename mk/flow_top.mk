@@ -63,3 +63,22 @@ clock-insertion:
 	@mkdir -p $(FLAT_REPORTS)
 	LEVELS="$(call flat_levels,SS)" TOP=$(TOP_LEVEL) MODE=func CORNER=SS SDC=$(FLAT_CONSTRAINTS)/$(TOP_LEVEL).func.sdc \
 	  REPORTS=$(FLAT_REPORTS) $(call pnr_stage,scripts/clock_insertion.tcl,$(FLAT_REPORTS)/clock_insertion.log)
+
+# Release 1.x's flat port timing read again with the neighbours on a virtual clock of their own, so that no
+# timer credits the engine's tree to them: release 1.x's constraints with the 1.2 GHz grade's neighbour
+# procedures beside them, in the flat run alone, so that release 1.x's layouts do not change. Release 1.0 reads
+# its own sign-off runs, release 1.1 those of its ECO'd ingest and engine.
+FLAT_VIRTUAL := build/flat-virtual
+FLAT_VIRTUAL_1.0 :=
+FLAT_VIRTUAL_1.1 := FLAT_RUN_pewter_ingest=build/signoff/pewter_ingest_eco FLAT_RUN_pewter_ttc=build/signoff/pewter_ttc_eco
+
+.PHONY: flat-virtual flat-virtual-1.0 flat-virtual-1.1
+flat-virtual: flat-virtual-1.0 flat-virtual-1.1
+
+flat-virtual-1.0 flat-virtual-1.1: flat-virtual-%:
+	rm -rf $(FLAT_VIRTUAL)/$*
+	mkdir -p $(FLAT_VIRTUAL)/$*/constraints
+	cp constraints/$(TOP_LEVEL).func.sdc constraints/$(TOP_LEVEL).shift.sdc $(FLAT_VIRTUAL)/$*/constraints/
+	cp constraints/1200/neighbours.tcl $(FLAT_VIRTUAL)/$*/constraints/neighbours.tcl
+	$(MAKE) flat-timing $(FLAT_VIRTUAL_$*) FLAT_CONSTRAINTS=$(FLAT_VIRTUAL)/$*/constraints FLAT_REPORTS=$(FLAT_VIRTUAL)/$*/reports
+	cat $(FLAT_VIRTUAL)/$*/reports/flat_*_ports.txt

@@ -42,3 +42,25 @@ $(GRADE_1200)/%/pins.txt: scripts/pins_from_def.py FORCE
 .PHONY: grade-1200
 grade-1200: $(GRADE_1200_RELEASE) $(GRADE_1200)/src.done
 	$(GRADE_1200_MAKE) $(TARGET)
+
+# the grade's part of the landing check (mk/ci.mk)
+.PHONY: ci-grade-1200
+ci-grade-1200: $(GRADE_1200_RELEASE) $(GRADE_1200)/src.done
+	$(GRADE_1200_MAKE) -k check-floorplan-pewter_lane ci-placed-equiv ci-early-grade ci-function
+
+# Sign-off of the grade: its three levels and its own checks, in the grade's make (its hand-off views are
+# written by make handoff, mk/handoff.mk). The
+# grade's own checks are release 1.1's, with its top-level bench on the grade's sources and the result
+# stage's comparison with release 1.1's.
+.PHONY: signoff-grade-1200 handoff-grade-1200
+signoff-grade-1200: $(GRADE_1200_RELEASE) $(GRADE_1200)/src.done
+	$(GRADE_1200_MAKE) -k own-checks grade-1200-own-checks
+
+handoff-grade-1200: $(GRADE_1200_RELEASE) $(GRADE_1200)/src.done
+	$(GRADE_1200_MAKE) handoff-grade
+
+.PHONY: handoff-grade grade-1200-own-checks
+handoff-grade:
+	$(MAKE) handoff-views HANDOFF=build/handoff-1200 HANDOFF_WORK=build/handoff-1200-checks HANDOFF_CONSTRAINTS=constraints/1200
+
+grade-1200-own-checks: bench result-compare

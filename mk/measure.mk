@@ -1,5 +1,6 @@
 # frame cycles from the main testbench and bank latency from the ring testbench
-MEASURE_BUILD := build/measure
+MEASURE_BUILD ?= build/measure
+MEASURE_CLOCK_HZ ?= 1.0625e9
 MEASURE_SEED ?= 1
 MEASURE_WINDOW ?= 20
 MEASURE_RUNS := workload allmatch window_end
@@ -16,7 +17,7 @@ $(addprefix measure-,$(MEASURE_RUNS)): measure-%: bench-list
 	  > $(MEASURE_BUILD)/$*.log 2>&1 || { tail -20 $(MEASURE_BUILD)/$*.log; exit 1; }
 
 measure: ring-measure $(addprefix measure-,$(MEASURE_RUNS))
-	python3 scripts/measure_summary.py \
+	python3 scripts/measure_summary.py --clock-hz $(MEASURE_CLOCK_HZ) \
 	  --workload $(MEASURE_BUILD)/workload.log \
 	  --allmatch $(MEASURE_BUILD)/allmatch.log \
 	  --window-end $(MEASURE_BUILD)/window_end.log \

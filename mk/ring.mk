@@ -1,17 +1,12 @@
-RING_BUILD := build/ring
+RING_BUILD ?= build/ring
+RING_RTL_DIR ?= rtl
 RING_SEED ?= 1
 RING_PLUSARGS ?=
 
 RING_FILES := $(KIT_CELL_MODELS) \
               tb/macros/fakeram_256x64.sv \
-              rtl/pewter_pkg.sv \
-              rtl/pewter_clock_gate.sv \
-              rtl/pewter_sram_256x64.sv \
-              rtl/pewter_ring_queue.sv \
-              rtl/pewter_ring_arbiter.sv \
-              rtl/pewter_ring_bank.sv \
-              rtl/pewter_ring_return.sv \
-              rtl/pewter_ring.sv \
+              $(addprefix $(RING_RTL_DIR)/,pewter_pkg.sv pewter_clock_gate.sv pewter_sram_256x64.sv \
+                pewter_ring_queue.sv pewter_ring_arbiter.sv pewter_ring_bank.sv pewter_ring_return.sv pewter_ring.sv) \
               tests/ring/pewter_ring_tb.sv
 
 .PHONY: ring-latency

@@ -1,12 +1,12 @@
-SCAN_BUILD := build/scan
+SCAN_BUILD ?= build/scan
 SCAN_LEVELS := pewter_lane pewter_ingest pewter_ttc
 SCAN_PARTITIONS := pewter_lane pewter_ingest
 SCAN_MACROS = $(sort $(wildcard tb/macros/*.sv))
 SCAN_LIBERTY = $(foreach flavour,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(flavour)_TT_nldm_2*.lib*))
 
-SCAN_NETLIST_pewter_lane ?= build/pewter_lane/final/final.v
-SCAN_NETLIST_pewter_ingest ?= build/pewter_ingest/final/final.v
-SCAN_NETLIST_pewter_ttc ?= build/pewter_ttc/final/final.v
+SCAN_NETLIST_pewter_lane ?= $(PNR_BUILD)/pewter_lane/final/final.v
+SCAN_NETLIST_pewter_ingest ?= $(PNR_BUILD)/pewter_ingest/final/final.v
+SCAN_NETLIST_pewter_ttc ?= $(PNR_BUILD)/pewter_ttc/final/final.v
 SCAN_DEFINE_pewter_lane := SCAN_LEVEL_LANE
 SCAN_DEFINE_pewter_ingest := SCAN_LEVEL_INGEST
 SCAN_DEFINE_pewter_ttc := SCAN_LEVEL_TOP

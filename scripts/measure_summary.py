@@ -3,7 +3,6 @@ import argparse
 import re
 import sys
 
-CLOCK_HZ = 1.0625e9
 FRAME_BUDGET = 2200
 TARGET_FRAMES_PER_S = 480000
 STEADY_AFTER = 33
@@ -62,8 +61,11 @@ def window_ends(first_frame, records):
             if after_end and number - 1 >= first_frame + STEADY_AFTER - 1]
 
 
+CLOCK_HZ = [1.0625e9]
+
+
 def rate(cycles):
-    return CLOCK_HZ / cycles
+    return CLOCK_HZ[0] / cycles
 
 
 def main():
@@ -73,7 +75,9 @@ def main():
     parser.add_argument("--window-end", required=True, help="log of +test=workload with a short window")
     parser.add_argument("--ring", required=True, help="tables of the ring testbench")
     parser.add_argument("--runs", default="", help="line naming the runs and the commit")
+    parser.add_argument("--clock-hz", type=float, default=1.0625e9, help="core clock of the grade")
     args = parser.parse_args()
+    CLOCK_HZ[0] = args.clock_hz
 
     rows = []
     workload = segments(args.workload)
@@ -98,6 +102,7 @@ def main():
         fail(f"{args.window_end}: no window end with every lag present")
 
     print(args.runs)
+    print(f"core clock {args.clock_hz / 1e9:g} GHz")
     print()
     print(f"frame cycles, 240-event frames against 32 lags, budget {FRAME_BUDGET}")
     print(f"{'frames':24} {'run':16} {'counted':>9} {'n':>3} {'min':>5} {'mean':>8} {'max':>5} "

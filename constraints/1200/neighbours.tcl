@@ -51,7 +51,7 @@ proc neighbour_leads {clock pin_arrival planned_mean} {
     return [dict create virtual [neighbour_clock $clock $role $pin_arrival $planned_mean]]
   }
   set leads {}
-  foreach side {setup output_hold input_hold} {
+  foreach side {setup output_setup output_hold input_hold} {
     dict set leads $side [neighbour_lead $clock $side $pin_arrival $planned_mean $corners]
   }
   return $leads
@@ -87,18 +87,21 @@ proc neighbour_clock {clock role pin_arrival planned_mean} {
 }
 
 # Lead of the neighbours' clock over this level's registers, in ps, in a session of several corners: the
-# neighbours' latency less the clock arrival at the level's pin and less the mean arrival at the level's own
-# registers. Setup takes the slow corner's lead, input hold the smallest lead, and output hold the largest lead
-# scaled to the fastest corner loaded, so that repair at that corner also covers the slower ones.
+# neighbours' latency, derated like the virtual clock's, less the clock arrival at the level's pin and less the
+# mean arrival at the level's own registers. Setup takes the slow corner's lead, late for inputs and early for
+# outputs. Input hold takes the smallest early lead, and output hold the largest late lead scaled to the fastest
+# corner loaded, so that repair at that corner also covers the slower ones.
 proc neighbour_lead {clock side pin_arrival planned_mean corners} {
   set fastest 1.0
   foreach corner $corners {
     set fastest [expr {min($fastest, [dict get $::neighbour_scale [corner_role $corner]])}]
   }
+  set early [dict get $::neighbour_derate early]
+  set late [dict get $::neighbour_derate late]
   set leads {}
   foreach corner $corners {
     set role [corner_role $corner]
-    if {$side eq "setup" && $role ne "slow"} {
+    if {$side in {setup output_setup} && $role ne "slow"} {
       continue
     }
     set scale [dict get $::neighbour_scale $role]
@@ -109,7 +112,12 @@ proc neighbour_lead {clock side pin_arrival planned_mean corners} {
     if {$mean == 0.0} {
       set mean [expr {$planned_mean * $scale}]
     }
-    set lead [expr {($::neighbour_latency - $pin_arrival) * $scale - $mean}]
+    if {$side in {setup output_hold}} {
+      set latency [expr {($late * $::neighbour_latency - $early * $pin_arrival) * $scale}]
+    } else {
+      set latency [expr {($early * $::neighbour_latency - $late * $pin_arrival) * $scale}]
+    }
+    set lead [expr {$latency - $mean}]
     if {$side eq "output_hold"} {
       set lead [expr {$lead * $fastest / $scale}]
     }
@@ -121,7 +129,7 @@ proc neighbour_lead {clock side pin_arrival planned_mean corners} {
 }
 
 # Port delays for a budget: against the neighbours' clock, or against the mean arrival with the lead, where a
-# positive lead makes inputs later and outputs hold longer.
+# positive lead makes inputs later, gives outputs more time and makes them hold longer.
 proc neighbour_input {reference budget leads ports} {
   if {[dict exists $leads virtual]} {
     set_input_delay -clock [dict get $leads virtual] -max $budget $ports
@@ -138,6 +146,6 @@ proc neighbour_output {reference budget leads ports} {
     set_output_delay -clock [dict get $leads virtual] -min 0 $ports
     return
   }
-  set_output_delay {*}$reference -max [expr {$budget + max(0.0, -[dict get $leads setup])}] $ports
+  set_output_delay {*}$reference -max [expr {$budget - [dict get $leads output_setup]}] $ports
   set_output_delay {*}$reference -min [expr {min(0.0, -[dict get $leads output_hold])}] $ports
 }

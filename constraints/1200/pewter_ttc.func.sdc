@@ -35,11 +35,11 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set lite [at_mean_arrival lite_clk]
 
-# neighbours' lead
+# neighbours' clock
 # The detector, the DMA and the AXI4-Lite master are clocked at the insertion-delay cap, after the engine's
-# registers, so their inputs come later and the engine's outputs must hold until their edge. The lead is
-# measured in every session and corner from this layout's mean arrival; before the tree, the mean is the one
-# that the root delay plans for.
+# registers. Where one corner is timed, as in sign-off and the flat run, they get virtual clocks of their own
+# at the cap; the layout flow's sessions of several corners count from the mean arrival with their lead. Before
+# the tree, the mean is the one that the root delay plans for.
 source [file join [file dirname [info script]] neighbours.tcl]
 set core_leads [neighbour_leads core_clk 0.0 535.0]
 set lite_leads [neighbour_leads lite_clk 0.0 535.0]
@@ -58,9 +58,9 @@ set csr_outputs [get_ports {csr_awready csr_wready csr_bresp* csr_bvalid csr_arr
 neighbour_input $lite 850 $lite_leads $csr_inputs
 neighbour_output $lite 850 $lite_leads $csr_outputs
 
-# lite clock phase, from the chip's divider, which is clocked like the neighbours. The phase register beside
-# the clock pin is clocked about 140 ps after the pin, behind the root delay, so it captures at 1,081 ps; the
-# divider's edge at 595 ps and 376 ps outside leave 110 ps for the pin wire, setup and uncertainty.
+# lite clock phase, from the chip's divider, which is clocked like the neighbours. At 833 ps the divider's
+# late edge and 376 ps outside leave the phase register too little, so its clock is delayed behind the tree
+# (flow/1200/route.tcl).
 neighbour_input $core 376 $core_leads [get_ports lite_phase]
 
 # scan chains, idle in functional mode

@@ -3,4 +3,4 @@ uplevel #0 [list source [file join $grade_dir $::level.tcl]]
 uplevel #0 [list source [file join $grade_dir spares.tcl]]
 
 # spare cells, after global placement and ahead of the tree
-add_spare_cells $::spare_share core_clk
+add_spare_cells $::spare_share

@@ -1,5 +1,14 @@
 set grade_dir [file dirname [info script]]
 uplevel #0 [list source [file join $grade_dir $::level.tcl]]
+uplevel #0 [list source [file join $grade_dir spares.tcl]]
+
+# the grade's routing reserve, where its settings change the level's
+foreach {layer adjustment} $::route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# spare flops on the built tree
+hang_spare_flops
 
 # lite_clk phase register
 # lite_phase comes from the chip's divider at the neighbours' edge and has no logic to trim, so at 833 ps the
@@ -50,7 +59,17 @@ if {[info exists ::phase_clock_delay]} {
     set arrival [latest_core_arrival $clock_pin]
     incr stages
   }
+  puts [format "route: %d stages delay the phase register's clock from %.1f to %.1f ps" $stages $before $arrival]
+
+  # the pin's buffer ahead of the phase register
+  set db [ord::get_db]
+  foreach iterm [[[$block findBTerm lite_phase] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      puts "route: lite_phase buffer [$inst getName] from [[$inst getMaster] getName] to $::phase_input_cell"
+      $inst swapMaster [$db findMaster $::phase_input_cell]
+    }
+  }
   detailed_placement
   estimate_parasitics -placement
-  puts [format "route: %d stages delay the phase register's clock from %.1f to %.1f ps" $stages $before $arrival]
 }

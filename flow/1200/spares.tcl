@@ -1,13 +1,14 @@
 # Spare cells for metal-only fixes: about one cell in a hundred, in groups spread evenly over the core. Each
-# group holds the gates below and a scan flop, with every input tied low by the group's own tie cell. The flop
-# is clocked from the ungated clock net, so the tree takes it in, and it stays out of the scan chains.
+# group holds the gates below and a scan flop, with every input tied low by the group's own tie cell, and none
+# of them may be touched by repair, which would give each tied pin a tie cell of its own. The flop stays out of
+# the scan chains, and it is clocked from the tree once that is built (hang_spare_flops).
 set spare_group {
   INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
   AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R XOR2x1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 
-proc add_spare_cells {share clock_port} {
+proc add_spare_cells {share} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set logic 0
@@ -25,7 +26,6 @@ proc add_spare_cells {share clock_port} {
   set height [expr {[$core yMax] - [$core yMin]}]
   set columns [expr {max(1, int(ceil(sqrt($groups * double($width) / $height))))}]
   set rows [expr {int(ceil(double($groups) / $columns))}]
-  set clock_net [[$block findBTerm $clock_port] getNet]
 
   set made 0
   for {set group 0} {$group < $groups} {incr group} {
@@ -43,18 +43,18 @@ proc add_spare_cells {share clock_port} {
         if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
           continue
         }
-        if {[$mterm getName] eq "CLK"} {
-          $iterm connect $clock_net
-        } else {
+        if {[$mterm getName] ne "CLK"} {
           $iterm connect $low
         }
       }
       lappend cells $inst
       incr index
     }
+    $low setDoNotTouch 1
     foreach inst $cells {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
       set x [expr {$x + [[$inst getMaster] getWidth]}]
       incr made
     }
@@ -62,4 +62,56 @@ proc add_spare_cells {share clock_port} {
   global_connect
   detailed_placement
   puts "spares: $made cells in $groups groups of $per_group, against $logic logic cells"
+}
+
+# Each spare flop takes the clock of the nearest register on an ungated leaf of the tree.
+proc hang_spare_flops {} {
+  set block [ord::get_db_block]
+  set leaves {}
+  set spares {}
+  foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![regexp {^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      lappend spares $inst
+      continue
+    }
+    set net [$clock getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend leaves [list $net $x $y]
+        break
+      }
+    }
+  }
+  if {![llength $leaves]} {
+    error "spares: no register on an ungated leaf of the tree"
+  }
+  foreach spare $spares {
+    lassign [$spare getLocation] spare_x spare_y
+    set best ""
+    set best_distance 1e30
+    foreach leaf $leaves {
+      lassign $leaf net x y
+      set distance [expr {abs($x - $spare_x) + abs($y - $spare_y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set clock [$spare findITerm CLK]
+    $spare setDoNotTouch 0
+    if {[$clock getNet] ne "NULL"} {
+      $clock disconnect
+    }
+    $clock connect $best
+    $spare setDoNotTouch 1
+  }
+  puts "spares: [llength $spares] spare flops clocked from the nearest leaf"
 }

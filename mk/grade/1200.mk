@@ -22,3 +22,15 @@ $(foreach level,$(GRADE_LEVELS),$(eval PNR_SDC_$(level) := constraints/1200/$(le
 $(foreach level,$(GRADE_LEVELS),$(eval PNR_INPUTS_$(level) := $(GRADE_BUILD)/$(level)/pins.txt))
 TOP_PNR_INPUTS := $(GRADE_BUILD)/pewter_ttc/pins.txt
 $(foreach level,$(GRADE_LEVELS),$(eval $(GRADE_BUILD)/$(level)/stamps/floorplan.hash: $(GRADE_BUILD)/$(level)/pins.txt))
+
+# the grade's own checks, on its sources and layouts
+BENCH_BUILD := $(GRADE_BUILD)/bench
+BENCH_PERIOD_NS := 0.833
+BENCH_RTL_DIR := $(GRADE_BUILD)/src/rtl
+BENCH_SOURCES := tb/pewter_tb_pkg.sv $(GRADE_BUILD)/src/tb/pewter_ttc_tb.sv
+XCHECK_BUILD := $(GRADE_BUILD)/xcheck
+SCAN_BUILD := $(GRADE_BUILD)/scan
+RING_BUILD := $(GRADE_BUILD)/ring
+RING_RTL_DIR := $(GRADE_BUILD)/src/rtl
+MEASURE_BUILD := $(GRADE_BUILD)/measure
+MEASURE_CLOCK_HZ := 1.2e9
