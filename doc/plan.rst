@@ -746,9 +746,11 @@ About 8 to 10% of each register-to-register path must go. The means, in order
 of preference, are synthesis at the new period with delay-driven mapping and a
 parallel-prefix adder where a carry chain binds, SLVT cells on the critical
 cones, sizing and placement, and useful skew where the insertion cap and the
-port registers leave room. The band accumulator's 64-bit add is a ripple of
-full-adder and majority cells of about 570 ps in release 1.1, and a
-parallel-prefix form takes it to about 7 levels of logic.
+port registers leave room. The band accumulator's 22-bit add with its 10-bit
+carry-select step is a ripple of full-adder and majority cells of about 570 ps
+in release 1.1. Synthesis builds the adders to the clock, so at 833 ps it
+builds that add with a wider carry network, and the lane's cell area grew by
+1.5% (4,209.6 to 4,272.9 um2 by its estimate).
 
 Ports
 ~~~~~
@@ -759,24 +761,33 @@ the 5% derate, so they launch as late as 624.8 ps and capture as early as
 of the engine at its mean arrival, and a timer that follows that reference into
 the engine's own tree credits clock reconvergence for the part of the tree that
 the launching register shares with it, though the detector and the DMA share
-none of it. The grade's constraints therefore clock the port delays from a
-virtual clock, ``neighbour_clk``, with the cap's latency at each corner and the
-derate on it, so that no credit is taken and no register is chosen. The
-budgets stay as the specification gives them (376 ps on ``ev_``, 470 ps on
-``res_``, 850 ps on ``csr_``).
+none of it. The grade's constraints therefore clock the port delays from
+virtual clocks, ``neighbour_core_clk`` and ``neighbour_lite_clk`` (for
+``csr_``), with the cap's latency at the corner as source latency, 565.3 ps
+early and 624.8 ps late at SS and scaled like the neighbours at TT and FF, so
+that no credit is taken and no register is chosen. At the ingest the latency
+is taken less the top's clock arrival at its pins (380 ps at SS), with the
+derates crossed. A virtual clock has one latency in a session, so the layout
+flow, which times SS and FF together, counts the ports from the mean arrival
+with the same derated leads, the early lead for outputs and the late one for
+inputs, and sign-off and the flat run, one corner at a time, use the virtual
+clocks. The budgets stay as the specification gives them (376 ps on ``ev_``,
+470 ps on ``res_``, 850 ps on ``csr_``).
 
-``res_tready`` is launched at 624.8 ps and reaches the pin at 1,094.8 ps. A
-register clocked at the engine's mean arrival, early-derated to about 455 ps,
-captures at about 1,288 ps, so the pin has about 128 ps to a D pin after setup
-and uncertainty. Release 1.1 spends 198 ps from the pin to the result data
+``res_tready`` is launched at 624.8 ps and reaches the pin at 1,094.8 ps. The
+result registers, clocked at about 455 ps with the early derate, capture at
+about 1,288 ps, so the pin has about 134 ps to a D pin after setup and
+uncertainty. Release 1.1 spends 198 ps from the pin to the result data
 registers on cells that are already SLVT, because the ready enables the load
-of 65 data registers. The result stage is therefore restructured (below).
+of 65 data registers. The same registers drive ``res_tdata``, and clocking
+them about 70 ps later for the ready would take them to about 585 ps against
+the 595 ps cap. The result stage is therefore restructured (below).
 
 ``lite_phase`` comes from the chip's divider at the neighbours' edge and has
-no logic to trim. The phase register is clocked about 140 ps after the clock
-pin and captures one period later, against data at 624.8 + 376 ps, which
-misses by about 50 ps. Its clock is delayed by a further 40 to 60 ps, and its
-input buffer is a fast one. The ``lite_clk`` insertion then rises to about
+no logic to trim. Against data at 624.8 + 376 ps the phase register, clocked
+behind the tree, missed by about 25 ps in the first layout at 833 ps (+53.2 ps
+with 78 ps of delay on its clock). Its clock is delayed by a further 40 ps at
+least, in whole buffer stages, and its input buffer is a fast one. The ``lite_clk`` insertion then rises to about
 575 to 600 ps against the 714 ps cap, and the fast corner's 90 ps of hold on
 that pin gives the delay. The 137 status and counter bits that pass from
 ``core_clk`` to the ``lite_clk`` read path and the lite-to-core transfers are

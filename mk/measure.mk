@@ -25,3 +25,9 @@ measure: ring-measure $(addprefix measure-,$(MEASURE_RUNS))
 	  --runs "commit $$(git describe --always --dirty), seed $(MEASURE_SEED): $(foreach run,$(MEASURE_RUNS),$(run) '$(measure_plusargs_$(run))';) ring seed $(RING_SEED)" \
 	  > $(MEASURE_BUILD)/summary.txt || { cat $(MEASURE_BUILD)/summary.txt; exit 1; }
 	cat $(MEASURE_BUILD)/summary.txt
+
+# release 1.1's figures, on its patched sources and bench; the 1.2 GHz grade's are make grade-1200 TARGET=measure
+.PHONY: measure-1.1
+measure-1.1: $(ECO_BUILD)/src.done
+	$(MAKE) measure BENCH_RTL_DIR=$(ECO_SOURCE)/rtl BENCH_SOURCES='tb/pewter_tb_pkg.sv $(ECO_SOURCE)/tb/pewter_ttc_tb.sv' \
+	  BENCH_BUILD=$(ECO_BUILD)/bench MEASURE_BUILD=$(ECO_BUILD)/measure RING_BUILD=$(ECO_BUILD)/ring RING_RTL_DIR=$(ECO_SOURCE)/rtl

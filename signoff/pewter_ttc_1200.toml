@@ -8,6 +8,12 @@ synth = "build/1200/pewter_ttc/1_synth.v"
 def = "build/1200/pewter_ttc/final/final.def"
 gds = "build/1200/pewter_ttc/final/pewter_ttc.gds"
 
+# the neighbours' virtual clocks, which carry the engine's uncertainty
+[[timing.clock]]
+name = "neighbour_*"
+modes = ["func"]
+uncertainty_ns = [0.008, 0.028]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/1200/pewter_ttc.func.sdc"]

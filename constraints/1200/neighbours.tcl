@@ -41,14 +41,15 @@ proc loaded_corners {} {
 # In a session of one corner, as in sign-off, the flat run and the views, the neighbours have a virtual clock of
 # their own with the cap's latency at that corner, less the engine's tree up to this level's pin (pin_arrival at
 # SS), and the 5% derate on both, so that no timer credits the engine's tree to them. Before the tree the
-# registers are clocked at zero, so the latency is taken less their planned mean arrival. A session that holds several
-# corners has one latency for them all, so there the ports count from the registers' mean arrival plus the
-# neighbours' lead, as in release 1.1, and sign-off judges the result at each corner.
+# registers are clocked at zero, so the latency is taken less their planned mean arrival. As in release 1.1 the
+# budgets take no credit from the neighbours' later edge: against the registers' mean arrival, inputs hold from
+# it and outputs are due a budget after it. A session that holds several corners has one latency for them all,
+# so there the ports count from the mean arrival plus the neighbours' lead, and sign-off judges each corner.
 proc neighbour_leads {clock pin_arrival planned_mean} {
   set corners [loaded_corners]
   if {[llength $corners] <= 1} {
     set role [corner_role [lindex [concat $corners slow] 0]]
-    return [dict create virtual [neighbour_clock $clock $role $pin_arrival $planned_mean]]
+    return [neighbour_clock $clock $role $pin_arrival $planned_mean]
   }
   set leads {}
   foreach side {setup output_setup output_hold input_hold} {
@@ -58,6 +59,10 @@ proc neighbour_leads {clock pin_arrival planned_mean} {
 }
 
 proc neighbour_clock {clock role pin_arrival planned_mean} {
+  set mean 0.0
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set mean [mean_clock_arrival $clock]
+  }
   set name neighbour_$clock
   # a generated clock has no period in OpenSTA until its generated clocks are updated
   set period [get_property [get_clocks $clock] period]
@@ -82,8 +87,8 @@ proc neighbour_clock {clock role pin_arrival planned_mean} {
   set_clock_latency -source -early $soonest [get_clocks $name]
   set_clock_uncertainty -setup 28 [get_clocks $name]
   set_clock_uncertainty -hold 8 [get_clocks $name]
-  puts [format "neighbour clock %s (%s): %.1f to %.1f ps" $name $role $soonest $latest]
-  return $name
+  puts [format "neighbour clock %s (%s): %.1f to %.1f ps, registers' mean %.1f ps" $name $role $soonest $latest $mean]
+  return [dict create virtual $name soonest [expr {$soonest - $mean}] latest [expr {$latest - $mean}]]
 }
 
 # Lead of the neighbours' clock over this level's registers, in ps, in a session of several corners: the
@@ -129,11 +134,12 @@ proc neighbour_lead {clock side pin_arrival planned_mean corners} {
 }
 
 # Port delays for a budget: against the neighbours' clock, or against the mean arrival with the lead, where a
-# positive lead makes inputs later, gives outputs more time and makes them hold longer.
+# positive lead makes inputs later and outputs hold longer, and the other terms keep the budget.
 proc neighbour_input {reference budget leads ports} {
   if {[dict exists $leads virtual]} {
-    set_input_delay -clock [dict get $leads virtual] -max $budget $ports
-    set_input_delay -clock [dict get $leads virtual] -min 0 $ports
+    set clock [dict get $leads virtual]
+    set_input_delay -clock $clock -max [expr {$budget + max(0.0, -[dict get $leads latest])}] $ports
+    set_input_delay -clock $clock -min [expr {min(0.0, -[dict get $leads soonest])}] $ports
     return
   }
   set_input_delay {*}$reference -max [expr {$budget + max(0.0, [dict get $leads setup])}] $ports
@@ -142,10 +148,11 @@ proc neighbour_input {reference budget leads ports} {
 
 proc neighbour_output {reference budget leads ports} {
   if {[dict exists $leads virtual]} {
-    set_output_delay -clock [dict get $leads virtual] -max $budget $ports
-    set_output_delay -clock [dict get $leads virtual] -min 0 $ports
+    set clock [dict get $leads virtual]
+    set_output_delay -clock $clock -max [expr {$budget + max(0.0, [dict get $leads soonest])}] $ports
+    set_output_delay -clock $clock -min [expr {min(0.0, [dict get $leads latest])}] $ports
     return
   }
-  set_output_delay {*}$reference -max [expr {$budget - [dict get $leads output_setup]}] $ports
+  set_output_delay {*}$reference -max [expr {$budget + max(0.0, -[dict get $leads output_setup])}] $ports
   set_output_delay {*}$reference -min [expr {min(0.0, -[dict get $leads output_hold])}] $ports
 }
