@@ -361,3 +361,126 @@ missed requirement, and minor where it costs area, margin or a figure.
        each such beat; ``make eco-bench``, in which it passes on the patched
        RTL and fails on ``RETAINED`` with release 1.0's RTL and with its
        routed ingest; ``make eco-bench-netlist`` on the changed ingest
+
+Speed grade 1.2 GHz
+-------------------
+
+The 1.2 GHz grade's plan was worked through against the requirements, its
+locked limits and release 1.1's timing reports (S1 to S5). The result stage's
+restructure was then worked through case by case against release 1.1's stage,
+before its patch was written, by lockstep simulation of a model of the planned
+form beside release 1.1's module (about 2 million cycles at full width), an
+unbounded proof of the four ports' equality at reduced width, and the
+top-level bench with the model in place (S6 to S12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``res_tready`` reaches its pin at about 1,095 ps and the result data
+       registers capture at about 1,288 ps, which leaves about 134 ps from
+       the pin to their D pins at 833 ps, against 197.6 ps spent in release
+       1.1 on cells that are already SLVT. The same 65 registers drive
+       ``res_tdata``, so clocking them later runs into the insertion cap.
+     - serious
+     - The two-entry result stage (``grade1200/result_stage.patch``), in
+       which ``res_tready`` reaches only the valid bits and the copies of the
+       select.
+     - ``make result-compare``; the top-level bench on the grade's sources
+       (``make grade-1200-bench``); sign-off and flat setup on ``res_tready``
+       and ``res_tdata``
+   * - S2
+     - ``lite_phase`` has no logic on its path and missed its setup by about
+       25 ps at 833 ps against the neighbours' late edge.
+     - serious
+     - The phase register's clock is delayed behind the tree by at least
+       40 ps in whole buffer stages, and its pin buffer is a fast one
+       (``flow/1200/route.tcl``).
+     - sign-off slack of ``pewter_ttc_1200``; flat setup and hold;
+       ``make clock-insertion`` for ``lite_clk``
+   * - S3
+     - Partition port budgets of 661 ps left a partition 172 ps at 833 ps,
+       and port paths with no logic failed (``ring_lag_rsp_data[4]``,
+       ``job_count[3]``, ``band_data``, ``lite_rst_n``).
+     - serious
+     - The budgets are the period less the 280 ps that a partition keeps,
+       553 ps on ``core_clk`` and 1,386 ps on ``lite_clk``.
+     - sign-off of ``pewter_lane_1200`` and ``pewter_ingest_1200``; the
+       top's and the flat run's paths between partitions
+   * - S4
+     - A synthesis at 833 ps that grows the cell area by more than about 2%
+       in the ingest, 4% in the lane or 1.3 points at the top leaves the
+       floorplan check's window in the unchanged outlines.
+     - minor
+     - Adders are built to the clock by synthesis, and nothing else is
+       upsized at synthesis.
+     - ``make grade-1200 TARGET=check-floorplan``
+   * - S5
+     - Ports timed against a register of the engine at its mean arrival get
+       a reconvergence credit for the part of the tree that the launching
+       register shares with it (release 1.0's ``res_tdata[12]``, +20.6 ps
+       with a 19.6 ps credit, and release 1.1's, +29.8 ps with 28.3 ps).
+     - serious
+     - The grade's constraints time the ports against virtual clocks of the
+       neighbours at the cap, with the derate on them. Release 1.x's flat
+       ports are read again that way, in the flat run alone.
+     - flat timing of both grades with every port bus listed
+       (``make flat-virtual``, the grade's ``make flat-timing``)
+   * - S6
+     - A beat that passes an empty queue straight to the output is not a
+       pop. A stage that toggled the select only on pops showed one beat
+       twice and lost the next in a full-rate burst with ready high.
+     - serious
+     - The beat handed on is the pop or the bypassing beat, and the select
+       toggles on a taken beat with either that beat or the skid entry
+       behind it.
+     - ``make result-compare`` (case B); ``+test=backpressure``
+   * - S7
+     - With the entries behind clock gates enabled only by their writes, a
+       reset during a stall with both entries full left an old beat on
+       ``res_tdata`` through reset, where release 1.1 shows 0.
+     - serious
+     - Each entry's clock gate takes the reset into its enable.
+     - ``make result-compare`` (cases H and I); ``+test=core_reset``; the
+       four-state reset run; the grade's reset fault
+   * - S8
+     - Delaying the phase register's clock moves every ``lite_clk`` sink
+       later against the ingest's core sinks. The ingest's constraints clock
+       both at zero at its pins, so its own repair does not see the shift on
+       core-to-lite hold and lite-to-core setup.
+     - serious
+     - The delay is kept to whole stages just above 40 ps, and the paths
+       between the ingest's clocks are judged flat at SS and FF.
+     - the grade's ``make flat-timing``
+   * - S9
+     - The output multiplexer adds about 84 ps from the entries and the
+       select copies to ``res_tdata``, which becomes the result stage's
+       latest path in synthesis's estimate (+2.9 ps).
+     - minor
+     - The layout flow times outputs against the same budget as sign-off,
+       without credit from the neighbours' later edge.
+     - sign-off and flat setup on ``res_tdata`` and ``res_tlast``
+   * - S10
+     - Several figures of the grade's plan were inconsistent (the ready
+       path's 128 ps, the adder's width, the ``lite_phase`` miss).
+     - minor
+     - The plan's figures were corrected from the layouts at 833 ps.
+     - ``doc/plan.rst``
+   * - S11
+     - Synthesis with its default register policy merges the select's copies
+       into one register with a fanout of 65.
+     - minor
+     - The copies are distinct registers kept by name in the RTL.
+     - the count of select copies in the grade's synthesized top
+   * - S12
+     - After scan the select's copies can disagree, so the data bits show
+       different entries until a reset.
+     - minor
+     - The interface requires a core reset after scan.
+     - ``doc/interface.rst``
