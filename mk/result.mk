@@ -58,3 +58,15 @@ result-compare-altered: $(GRADE_1200)/src.done
 	  fi; \
 	done; \
 	exit $$failed
+
+# res_tready's fanout in the grade's synthesized top (make grade-1200 TARGET=synth-top) must end on the
+# valid bits and the five copies of show.
+RESULT_TOP_NETLIST ?= $(GRADE_1200)/pewter_ttc/1_synth.v
+RESULT_REACHED := 'u_result\.(out_tvalid|skid_valid|show\[[0-4]\])\$$.*'
+RESULT_SHOW_COPIES := 'u_result\.show\[[0-9]+\]\$$.*=5'
+
+.PHONY: result-cone
+result-cone:
+	@test -f $(RESULT_TOP_NETLIST) || { echo "result-cone: FAIL, no netlist $(RESULT_TOP_NETLIST)"; exit 1; }
+	python3 scripts/port_fanout.py $(RESULT_TOP_NETLIST) --port res_tready $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  --allow $(RESULT_REACHED) --count $(RESULT_SHOW_COPIES)
