@@ -42,3 +42,27 @@ $(GRADE_1200)/%/pins.txt: scripts/pins_from_def.py FORCE
 .PHONY: grade-1200
 grade-1200: $(GRADE_1200_RELEASE) $(GRADE_1200)/src.done
 	$(GRADE_1200_MAKE) $(TARGET)
+
+# Release 1.1's bench, with the ECO's patch, on the grade's sources and on release 1.1's, whose frame
+# cycle figures the grade must repeat exactly.
+GRADE_1200_BENCH := $(GRADE_1200)/bench
+GRADE_1200_BENCH_SOURCES = tb/pewter_tb_pkg.sv $(GRADE_1200_SOURCE)/tb/pewter_ttc_tb.sv
+
+.PHONY: grade-1200-bench
+grade-1200-bench: $(GRADE_1200)/src.done
+	@set -o pipefail; $(MAKE) -s --no-print-directory bench BENCH_BUILD=$(GRADE_1200_BENCH)/grade BENCH_PERIOD_NS=0.833 \
+	  BENCH_RTL='$(call eco_rtl,$(GRADE_1200_SOURCE)/rtl)' BENCH_SOURCES='$(GRADE_1200_BENCH_SOURCES)' \
+	  | sed 's/^bench/grade-1200-bench/'
+	@set -o pipefail; $(MAKE) -s --no-print-directory bench BENCH_BUILD=$(GRADE_1200_BENCH)/release BENCH_RUNS='workload allmatch' \
+	  BENCH_RTL='$(call eco_rtl,$(ECO_SOURCE)/rtl)' BENCH_SOURCES='$(GRADE_1200_BENCH_SOURCES)' \
+	  | sed 's/^bench/grade-1200-bench release 1.1/'
+	@for run in workload allmatch; do \
+	  if diff <(grep '^FIGURE' $(GRADE_1200_BENCH)/release/$$run.log) <(grep '^FIGURE' $(GRADE_1200_BENCH)/grade/$$run.log) > /dev/null \
+	     && grep -q '^FIGURE' $(GRADE_1200_BENCH)/grade/$$run.log; then \
+	    echo "grade-1200-bench $$run: the same figures as release 1.1: $$(grep '^FIGURE' $(GRADE_1200_BENCH)/grade/$$run.log | tr '\n' ' ')"; \
+	  else \
+	    echo "grade-1200-bench $$run: FAIL, figures differ from release 1.1's:" \
+	      "$$(grep '^FIGURE' $(GRADE_1200_BENCH)/grade/$$run.log | tr '\n' ' ')against" \
+	      "$$(grep '^FIGURE' $(GRADE_1200_BENCH)/release/$$run.log | tr '\n' ' ')"; exit 1; \
+	  fi; \
+	done
