@@ -89,7 +89,8 @@ modes = ["func"]
 reason = "asynchronous pins, each synchronized by two flops on its own clock"
 
 # faults of this design that the project's own tests must catch; the grade's copy of the sources is made
-# again from the faulty RTL
+# again from the faulty RTL. The result stage's fault is a grade patch of its own, because the grade's
+# result stage patch replaces the output register that release 1.1's fault alters.
 [[fault]]
 name = "ring_bank_extra_stage_latency"
 patch = "tests/faults/ring_bank_extra_stage.patch"
@@ -111,7 +112,7 @@ fails = "bench"
 [[fault]]
 name = "result_output_unreset"
 build = "make grade-1200-sources"
-patch = "tests/faults/result_output_unreset.patch"
+patch = "tests/faults/result_output_unreset_1200.patch"
 fails = "bench"
 
 # the 1.2 GHz grade drops into release 1.1's slot
