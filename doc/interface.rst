@@ -318,7 +318,9 @@ Chain    Flops in
 2 to 5   ``u_lane0`` to ``u_lane3``
 =======  ==========================
 
-Every chain shifts from ``scan_in[i]`` to ``scan_out[i]``.
+Every chain shifts from ``scan_in[i]`` to ``scan_out[i]``. Shifting leaves the
+flops in any state, so a core reset and a lite reset, each of at least its
+minimum length, must follow scan before functional use.
 
 Partition ports
 ---------------
