@@ -72,10 +72,9 @@ grade-1200-bench: $(GRADE_1200)/src.done
 ci-grade-1200: $(GRADE_1200_RELEASE) $(GRADE_1200)/src.done
 	$(GRADE_1200_MAKE) -k check-floorplan-pewter_lane ci-placed-equiv ci-early-grade ci-function
 
-# Sign-off of the grade: its three levels and its own checks, in the grade's make (its hand-off views are
-# written by make handoff, mk/handoff.mk). The
-# grade's own checks are release 1.1's, with its top-level bench on the grade's sources and the result
-# stage's comparison with release 1.1's.
+# Sign-off of the grade: its three levels and its own checks, in the grade's make, whose hand-off views make
+# handoff writes (mk/handoff.mk). The own checks are release 1.1's, with the top-level bench on the grade's
+# sources and the result stage's comparison with release 1.1's.
 .PHONY: signoff-grade-1200 handoff-grade-1200
 signoff-grade-1200: $(GRADE_1200_RELEASE) $(GRADE_1200)/src.done
 	status=0; $(GRADE_1200_MAKE) -k own-checks || status=1; \
