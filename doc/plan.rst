@@ -810,21 +810,26 @@ The output register and the skid entry of release 1.1 become a two-entry
 buffer, ``E0`` and ``E1``, each holding ``{tlast, tdata}``. A select register
 ``show`` names the entry on the ports, so ``res_tdata`` and ``res_tlast`` are
 a multiplexer of the two entries, and ``out_tvalid`` and ``skid_valid`` keep
-their meaning. A beat leaves the queue exactly as before, whenever the skid
-entry is empty, and is written into ``E[show]`` when ``out_tvalid`` is low and
-into the other entry when it is high. The entries' write enables therefore come
-from registers and the queue alone. ``show`` toggles when a beat is taken
+their meaning. A beat is handed on exactly as before, whenever the skid entry
+is empty, either popped from the queue or passing an empty queue straight
+from the input, and is written into ``E[show]`` when ``out_tvalid`` is low and
+into the other entry when it is high. The entries' write enables therefore
+come from registers and the queue alone. ``show`` toggles when a beat is taken
 (``out_tvalid`` and ``out_tready``) and another is ready, either in the other
-entry or leaving the queue in that cycle. After the last beat is taken,
-``show`` stays, so the ports keep the taken beat's data, as release 1.1's
-output register does.
+entry or handed on in that cycle. After the last beat is taken, ``show``
+stays, so the ports keep the taken beat's data, as release 1.1's output
+register does.
 
 ``res_tready`` then reaches ``out_tvalid``, ``skid_valid`` and the copies of
-``show``, which is duplicated so that each copy selects about 16 bits. The
-entries, ``show`` and the valid bits are reset as release 1.1's output
-register is, so the ports read zero after reset. The queue, its count and
-``in_tready`` are unchanged, so every port of the stage keeps release 1.1's
-value in every cycle.
+``show``, five registers of 13 bits each, written as distinct registers kept
+by name so that synthesis cannot merge them. The entries sit behind clock
+gates whose enable takes the reset as well as the write, so a reset clears
+the shown entry and the ports read zero during and after reset, as release
+1.1's output register does. The queue, its count and ``in_tready`` are
+unchanged, so every port of the stage keeps release 1.1's value in every
+cycle. The output multiplexer adds about 84 ps from the select copies to
+``res_tdata`` by synthesis's estimate, which the outputs' 470 ps budget
+leaves room for.
 
 Hold, power and area
 ~~~~~~~~~~~~~~~~~~~~

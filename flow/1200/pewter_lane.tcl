@@ -1,5 +1,6 @@
 # spare cells
 set spare_share 0.01
+set spare_clearance 5.0
 
 # routing
 # At 833 ps with the spare cells, global routing left one gcell at full vertical capacity (22 of 22) in the

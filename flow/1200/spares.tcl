@@ -21,16 +21,54 @@ proc add_spare_cells {share} {
   set per_group [expr {[llength $::spare_group] + 1}]
   set groups [expr {max(1, int(round($logic * $share / $per_group)))}]
 
+  # Groups stand on a grid over the core, at points at least spare_clearance from every macro and partition,
+  # so that legalizing does not push them into the channels between macros, where the wires run.
   set core [$block getCoreArea]
   set width [expr {[$core xMax] - [$core xMin]}]
   set height [expr {[$core yMax] - [$core yMin]}]
-  set columns [expr {max(1, int(ceil(sqrt($groups * double($width) / $height))))}]
-  set rows [expr {int(ceil(double($groups) / $columns))}]
+  set clearance [expr {int($::spare_clearance * [$block getDefUnits])}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+  set span [expr {5 * [$block getDefUnits]}]
+  set points {}
+  for {set density 1} {$density <= 64 && [llength $points] < $groups} {incr density} {
+    set wanted [expr {$groups * $density}]
+    set columns [expr {max(1, int(ceil(sqrt($wanted * double($width) / $height))))}]
+    set rows [expr {int(ceil(double($wanted) / $columns))}]
+    set points {}
+    for {set row 0} {$row < $rows} {incr row} {
+      for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {[$core xMin] + int(($column + 0.5) * $width / $columns)}]
+        set y [expr {[$core yMin] + int(($row + 0.5) * $height / $rows)}]
+        set free 1
+        foreach box $macros {
+          lassign $box x1 y1 x2 y2
+          if {$x + $span >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          lappend points [list $x $y]
+        }
+      }
+    }
+  }
+  if {[llength $points] < $groups} {
+    error "spares: only [llength $points] free places for $groups groups"
+  }
+  # every group at an even share of the free points, in grid order
+  set step [expr {double([llength $points]) / $groups}]
 
   set made 0
   for {set group 0} {$group < $groups} {incr group} {
-    set x [expr {[$core xMin] + int(($group % $columns + 0.5) * $width / $columns)}]
-    set y [expr {[$core yMin] + int(($group / $columns + 0.5) * $height / $rows)}]
+    lassign [lindex $points [expr {int(($group + 0.5) * $step)}]] x y
     set tie [odb::dbInst_create $block [$db findMaster $::spare_tie] spare_${group}_tie]
     set low [odb::dbNet_create $block spare_${group}_low]
     [$tie findITerm L] connect $low
