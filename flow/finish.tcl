@@ -1,6 +1,7 @@
 source [file dirname [file normalize [info script]]]/common.tcl
 
-load_stage 5_eco.odb 1
+# the last routed database, which a speed grade's flow may name
+load_stage [expr {[info exists ::env(FINISH_START)] ? $::env(FINISH_START) : "5_eco.odb"}] 1
 hook finish
 
 # fill

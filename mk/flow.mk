@@ -34,7 +34,7 @@ $(PNR_BUILD)/$(1)/stamps/$(2).hash: FORCE $$(if $$(stage_previous.$(2)),$(PNR_BU
 	@mkdir -p $$(@D)
 	@{ echo '$$(PNR_RUN)'; \
 	   sha256sum flow/common.tcl flow/$(2).tcl $(stage_extra.$(2)) $$(sort $$(wildcard flow/$(1)/*)) $$(PNR_SDC_$(1)) $$(PNR_NEIGHBOURS) \
-	     $$(wildcard $$(PNR_HOOKS)/$(2).tcl) $$(PNR_HASH_EXTRA) \
+	     $$(wildcard $$(PNR_HOOKS)/$(2).tcl) $$(PNR_HASH_EXTRA) $$(PNR_HASH_EXTRA_$(1)) \
 	     $$(PNR_INPUTS_$(1)) \
 	     $$(if $$(stage_previous.$(2)),$(PNR_BUILD)/$(1)/stamps/$$(stage_previous.$(2)).hash,$$(PNR_NETLIST_$(1))) \
 	     | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 > $$@.new
@@ -43,7 +43,7 @@ $(PNR_BUILD)/$(1)/stamps/$(2).hash: FORCE $$(if $$(stage_previous.$(2)),$(PNR_BU
 $(PNR_BUILD)/$(1)/stamps/$(2).done: $(PNR_BUILD)/$(1)/stamps/$(2).hash \
     $$(if $$(stage_previous.$(2)),$(PNR_BUILD)/$(1)/stamps/$$(stage_previous.$(2)).done)
 	@mkdir -p $(PNR_BUILD)/$(1)/logs
-	LEVEL=$(1) RESULTS=$(PNR_BUILD)/$(1) NETLIST=$$(PNR_NETLIST_$(1)) SDC_FILE=$$(PNR_SDC_$(1)) \
+	LEVEL=$(1) RESULTS=$(PNR_BUILD)/$(1) NETLIST=$$(PNR_NETLIST_$(1)) SDC_FILE=$$(PNR_SDC_$(1)) $$(PNR_STAGE_ENV_$(2)) \
 	  PNR_HOOKS=$$(PNR_HOOKS) $$(call pnr_stage,flow/$(2).tcl,$(PNR_BUILD)/$(1)/logs/$(2).log)
 	test -s $(PNR_BUILD)/$(1)/$$(stage_database.$(2))
 	cp $$< $$@

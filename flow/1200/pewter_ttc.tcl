@@ -7,3 +7,10 @@ set phase_clock_delay 40
 set phase_input_cell BUFx4_ASAP7_75t_SL
 set phase_clock_cell BUFx2_ASAP7_75t_R
 
+
+
+# placement
+# Beside the ingest's south-east corner, where its ring write port meets the crossbar, about 490 cells stood
+# in 16 by 10 um, and global routing overflowed there by one track in three of five runs at 833 ps. A screen
+# holds the cell density there to 60%.
+set place_screens {{105.5 78.0 114.0 92.0 60}}

@@ -28,3 +28,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "place: $moved pins as in release 1.1"
+
+# density screens
+if {[info exists ::place_screens]} {
+  set dbu [$block getDefUnits]
+  foreach screen $::place_screens {
+    lassign $screen x1 y1 x2 y2 density
+    set blockage [odb::dbBlockage_create $block [expr {int($x1 * $dbu)}] [expr {int($y1 * $dbu)}] \
+      [expr {int($x2 * $dbu)}] [expr {int($y2 * $dbu)}]]
+    $blockage setSoft
+    $blockage setMaxDensity $density
+    puts "place: cell density at most $density% in ($x1, $y1) to ($x2, $y2)"
+  }
+}

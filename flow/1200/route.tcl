@@ -61,12 +61,13 @@ if {[info exists ::phase_clock_delay]} {
   }
   puts [format "route: %d stages delay the phase register's clock from %.1f to %.1f ps" $stages $before $arrival]
 
-  # the pin's buffer ahead of the phase register
+  # the pin's buffer ahead of the phase register, unless repair already made it a fast one
   set db [ord::get_db]
   foreach iterm [[[$block findBTerm lite_phase] getNet] getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      puts "route: lite_phase buffer [$inst getName] from [[$inst getMaster] getName] to $::phase_input_cell"
+    set master [[$inst getMaster] getName]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master] && ![regexp {^BUF.*_SL$} $master]} {
+      puts "route: lite_phase buffer [$inst getName] from $master to $::phase_input_cell"
       $inst swapMaster [$db findMaster $::phase_input_cell]
     }
   }

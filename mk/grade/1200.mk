@@ -14,7 +14,8 @@ SYNTH_LIMITS_SUFFIX := $(GRADE_SUFFIX)
 PNR_BUILD := $(GRADE_BUILD)
 PNR_HOOKS := $(CURDIR)/flow/1200
 PNR_NEIGHBOURS := constraints/1200/neighbours.tcl
-PNR_HASH_EXTRA := $(sort $(wildcard flow/1200/*.tcl))
+PNR_HASH_EXTRA := $(addprefix flow/1200/,place.tcl cts.tcl route.tcl eco.tcl finish.tcl spares.tcl)
+$(foreach level,pewter_lane pewter_ingest pewter_ttc,$(eval PNR_HASH_EXTRA_$(level) := flow/1200/$(level).tcl))
 
 # Each level keeps release 1.1's pins, taken from that release's routed layout of the level.
 GRADE_LEVELS := pewter_lane pewter_ingest pewter_ttc
@@ -34,3 +35,15 @@ RING_BUILD := $(GRADE_BUILD)/ring
 RING_RTL_DIR := $(GRADE_BUILD)/src/rtl
 MEASURE_BUILD := $(GRADE_BUILD)/measure
 MEASURE_CLOCK_HZ := 1.2e9
+
+# Two ECO rounds after the flow's own, each at one corner as sign-off times it, with the neighbours on their
+# virtual clocks: setup at SS, then hold at FF (flow/eco_corner.tcl).
+override PNR_STAGES := floorplan scan_swap place cts route eco eco_ss eco_ff finish
+stage_database.eco_ss := 5_eco_ss.odb
+stage_database.eco_ff := 5_eco_ff.odb
+stage_previous.eco_ss := eco
+stage_previous.eco_ff := eco_ss
+override stage_previous.finish := eco_ff
+stage_extra.eco_ss := flow/eco_corner.tcl
+stage_extra.eco_ff := flow/eco_corner.tcl
+PNR_STAGE_ENV_finish := FINISH_START=5_eco_ff.odb
