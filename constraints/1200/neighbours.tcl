@@ -51,9 +51,10 @@ proc neighbour_leads {clock pin_arrival planned_mean} {
     set role [corner_role [lindex [concat $corners slow] 0]]
     return [neighbour_clock $clock $role $pin_arrival $planned_mean]
   }
+  set arrivals [reference_arrivals $clock]
   set leads {}
   foreach side {setup output_setup output_hold input_hold} {
-    dict set leads $side [neighbour_lead $clock $side $pin_arrival $planned_mean $corners]
+    dict set leads $side [neighbour_lead $clock $side $pin_arrival $planned_mean $corners $arrivals]
   }
   return $leads
 }
@@ -91,12 +92,37 @@ proc neighbour_clock {clock role pin_arrival planned_mean} {
   return [dict create virtual $name soonest [expr {$soonest - $mean}] latest [expr {$latest - $mean}]]
 }
 
-# Lead of the neighbours' clock over this level's registers, in ps, in a session of several corners: the
+# The register that the port delays count from in a session of several corners (at_mean_arrival), and its
+# clock arrival at each corner, midway between early and late. It is the register nearest the mean over all
+# corners, not at the mean in each, so the leads are taken from its own arrival.
+proc reference_arrivals {clock} {
+  set arrivals {}
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return $arrivals
+  }
+  set reference [at_mean_arrival $clock]
+  set index [lsearch $reference -reference_pin]
+  if {$index < 0} {
+    return $arrivals
+  }
+  set name [get_full_name [lindex $reference [expr {$index + 1}]]]
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    dict for {pin latency} $pins {
+      if {[get_full_name $pin] eq $name} {
+        dict set arrivals $corner $latency
+      }
+    }
+  }
+  puts "neighbours: $clock ports count from $name, at [dict values $arrivals] ps"
+  return $arrivals
+}
+
+# Lead of the neighbours' clock over the reference register, in ps, in a session of several corners: the
 # neighbours' latency, derated like the virtual clock's, less the clock arrival at the level's pin and less the
-# mean arrival at the level's own registers. Setup takes the slow corner's lead, late for inputs and early for
-# outputs. Input hold takes the smallest early lead, and output hold the largest late lead scaled to the fastest
-# corner loaded, so that repair at that corner also covers the slower ones.
-proc neighbour_lead {clock side pin_arrival planned_mean corners} {
+# reference register's arrival. Setup takes the slow corner's lead, late for inputs and early for outputs. Input
+# hold takes the smallest early lead, and output hold the largest late lead scaled to the fastest corner loaded,
+# so that repair at that corner also covers the slower ones.
+proc neighbour_lead {clock side pin_arrival planned_mean corners arrivals} {
   set fastest 1.0
   foreach corner $corners {
     set fastest [expr {min($fastest, [dict get $::neighbour_scale [corner_role $corner]])}]
@@ -110,11 +136,9 @@ proc neighbour_lead {clock side pin_arrival planned_mean corners} {
       continue
     }
     set scale [dict get $::neighbour_scale $role]
-    set mean 0.0
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-      set mean [mean_clock_arrival $clock $corner]
-    }
-    if {$mean == 0.0} {
+    if {[dict exists $arrivals $corner]} {
+      set mean [dict get $arrivals $corner]
+    } else {
       set mean [expr {$planned_mean * $scale}]
     }
     if {$side in {setup output_hold}} {
