@@ -17,6 +17,9 @@ SCAN_NETLISTS_pewter_ingest = $(SCAN_NETLIST_pewter_ingest)
 SCAN_NETLISTS_pewter_ttc = $(SCAN_NETLIST_pewter_ttc) $(foreach level,$(SCAN_PARTITIONS),$(SCAN_NETLIST_$(level)))
 SCAN_TRACE_pewter_ttc = $(foreach level,$(SCAN_PARTITIONS),--partition $(level)=$(SCAN_NETLIST_$(level)))
 
+# spare scan flops, which a grade adds and which stand on no chain
+SCAN_SPARES ?=
+
 # flops that a level's settings keep out of scan, such as the synchronizers' first stages
 scan_kept = $(strip $(shell printf 'source flow/$(1)/settings.tcl\nputs $$scan_exclude\n' | tclsh))
 
@@ -32,7 +35,8 @@ $(addprefix scan-flush-,$(SCAN_LEVELS)): scan-flush-%:
 	@mkdir -p $(SCAN_BUILD)/$*
 	@python3 tests/scan/trace_chains.py --top $* --netlist $(SCAN_NETLIST_$*) $(SCAN_TRACE_$*) \
 	  --liberty $(SCAN_LIBERTY) --plusargs $(SCAN_BUILD)/$*/chains.args \
-	  $(if $(call scan_kept,$*),--kept $(call scan_kept,$*)) > $(SCAN_BUILD)/$*/chains.log 2>&1 \
+	  $(if $(call scan_kept,$*),--kept $(call scan_kept,$*)) $(if $(SCAN_SPARES),--spares $(SCAN_SPARES)) \
+	  > $(SCAN_BUILD)/$*/chains.log 2>&1 \
 	  || { cat $(SCAN_BUILD)/$*/chains.log; echo "scan-flush $*: FAIL, chains do not trace"; exit 1; }
 	@cat $(SCAN_BUILD)/$*/chains.log
 	@python3 tests/scan/cell_models.py $(addprefix --netlist ,$(SCAN_NETLISTS_$*)) --models $(KIT_NETLIST_MODELS) \

@@ -31,6 +31,7 @@ BENCH_RTL_DIR := $(GRADE_BUILD)/src/rtl
 BENCH_SOURCES := tb/pewter_tb_pkg.sv $(GRADE_BUILD)/src/tb/pewter_ttc_tb.sv
 XCHECK_BUILD := $(GRADE_BUILD)/xcheck
 SCAN_BUILD := $(GRADE_BUILD)/scan
+SCAN_SPARES := 'spare_*'
 RING_BUILD := $(GRADE_BUILD)/ring
 RING_RTL_DIR := $(GRADE_BUILD)/src/rtl
 MEASURE_BUILD := $(GRADE_BUILD)/measure

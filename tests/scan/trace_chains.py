@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--partition", action="append", default=[], help="MODULE=NETLIST of a hardened partition")
     parser.add_argument("--plusargs", required=True)
     parser.add_argument("--kept", nargs="*", default=[], help="patterns of the top's flops kept out of scan")
+    parser.add_argument("--spares", nargs="*", default=[], help="patterns of spare scan flops, on no chain at any level")
     arguments = parser.parse_args()
 
     netlists = {arguments.top: arguments.netlist}
@@ -193,6 +194,10 @@ def main():
             print("%s: chain %s to %s, %d flops, output %s" % (name, scan_in, scan_out, length,
                                                                 "inverted" if parity else "not inverted"))
         off_chains = level.scan_flops - on_chains
+        spares = {flop for flop in off_chains if any(fnmatch.fnmatchcase(flop, pattern) for pattern in arguments.spares)}
+        off_chains -= spares
+        if spares:
+            print("%s: %d spare scan flops, on no chain" % (name, len(spares)))
         kept = set()
         if name == arguments.top:
             kept = {flop for flop in level.plain_flops
