@@ -455,9 +455,13 @@ top-level bench with the model in place (S6 to S12).
        both at zero at its pins, so its own repair does not see the shift on
        core-to-lite hold and lite-to-core setup.
      - serious
-     - The delay is kept to whole stages just above 40 ps, and the paths
-       between the ingest's clocks are judged flat at SS and FF.
-     - the grade's ``make flat-timing``
+     - The delay is kept to whole stages just above 40 ps. The ingest's
+       constraints give ``lite_clk`` the offset that the top's layout
+       measured at the ingest's pins (159.7 ps at SS and 78.8 ps at FF in run
+       grade-7, against 87.5 ps at SS in release 1.0), as source latency that
+       its timing views leave out, so its own repair sees those paths. Flat
+       FF hold on them was +0.6 ps before.
+     - the grade's ``make flat-timing``; sign-off of ``pewter_ingest_1200``
    * - S9
      - The output multiplexer adds about 84 ps from the entries and the
        select copies to ``res_tdata``, which becomes the result stage's

@@ -750,7 +750,7 @@ port registers leave room. The band accumulator's 22-bit add with its 10-bit
 carry-select step is a ripple of full-adder and majority cells of about 570 ps
 in release 1.1. Synthesis builds the adders to the clock, so at 833 ps it
 builds that add with a wider carry network, and the lane's cell area grew by
-1.5% (4,209.6 to 4,272.9 um2 by its estimate).
+0.25% (4,209.6 to 4,220.0 um2 by its estimate, with the grade's port budgets).
 
 Ports
 ~~~~~

@@ -4,6 +4,10 @@
 set neighbour_latency 595.0
 set neighbour_scale {slow 1.0 typical 0.7271 fast 0.5484}
 set neighbour_derate {early 0.95 late 1.05}
+# Outputs' hold in a session of several corners counts from a register of the engine, and the timer credits
+# reconvergence for its share of the tree with the launching register. Against the virtual clocks of sign-off,
+# the result outputs then read up to 9 ps better at FF (run grade-8), so they hold that much longer there.
+set neighbour_hold_allowance 10.0
 
 # the corner of a timing scene, from sign-off's role, the scene's name or a session's CORNER
 proc corner_role {name} {
@@ -178,5 +182,33 @@ proc neighbour_output {reference budget leads ports} {
     return
   }
   set_output_delay {*}$reference -max [expr {$budget + max(0.0, -[dict get $leads output_setup])}] $ports
-  set_output_delay {*}$reference -min [expr {min(0.0, -[dict get $leads output_hold])}] $ports
+  set_output_delay {*}$reference -min [expr {min(0.0, -[dict get $leads output_hold]) - $::neighbour_hold_allowance}] $ports
+}
+
+# A clock that reaches this level's pin later than the level's other clock, by offsets at each corner in ps,
+# as source latency. A session of several corners takes the slow corner's offset for setup and the fastest
+# one's for hold. The level's timing views describe it from its pins, and the top times the pins with their
+# own arrivals, so a session that writes views (VIEW_CORNER) takes no offset.
+proc clock_pin_offset {clock offsets} {
+  if {[info exists ::env(VIEW_CORNER)]} {
+    return
+  }
+  set corners [loaded_corners]
+  if {[llength $corners] <= 1} {
+    set role [corner_role [lindex [concat $corners slow] 0]]
+    set_clock_latency -source [dict get $offsets $role] [get_clocks $clock]
+    puts [format "clock %s: %.1f ps later at the pin (%s)" $clock [dict get $offsets $role] $role]
+    return
+  }
+  set fastest slow
+  foreach corner $corners {
+    set role [corner_role $corner]
+    if {[dict get $::neighbour_scale $role] < [dict get $::neighbour_scale $fastest]} {
+      set fastest $role
+    }
+  }
+  set_clock_latency -source -max [dict get $offsets slow] [get_clocks $clock]
+  set_clock_latency -source -min [dict get $offsets $fastest] [get_clocks $clock]
+  puts [format "clock %s: %.1f ps later at the pin for setup, %.1f ps for hold" $clock \
+    [dict get $offsets slow] [dict get $offsets $fastest]]
 }

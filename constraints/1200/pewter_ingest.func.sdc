@@ -7,6 +7,13 @@ create_clock -name lite_clk -period 1666 [get_ports lite_clk]
 set_clock_uncertainty -setup 28 [get_clocks {core_clk lite_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk lite_clk}]
 
+# lite_clk reaches the ingest's pin behind the phase register, whose clock the grade delays, later than
+# core_clk: by 159.7 ps at SS and 78.8 ps at FF in run grade-7 (TT scaled from SS). The ingest's own repair
+# then sees the 137 status and counter bits that pass from core_clk to the lite_clk read registers as the flat
+# engine times them.
+source [file join [file dirname [info script]] neighbours.tcl]
+clock_pin_offset lite_clk {slow 160 typical 116 fast 79}
+
 # functional mode: clock gates and scan flops never see the shift enable
 set_case_analysis 0 [get_ports scan_en]
 
@@ -36,7 +43,6 @@ set lite [at_mean_arrival lite_clk]
 # The events and registers come from the engine's west pins beside the ingest, whose neighbours are clocked
 # at the insertion-delay cap. The lead is that latency less the top's planned clock arrival at this level's
 # pins (380 ps at SS) and less the mean arrival at its registers, measured in every session and corner.
-source [file join [file dirname [info script]] neighbours.tcl]
 set core_leads [neighbour_leads core_clk 380.0 154.0]
 set lite_leads [neighbour_leads lite_clk 380.0 154.0]
 

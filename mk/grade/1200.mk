@@ -37,14 +37,10 @@ RING_RTL_DIR := $(GRADE_BUILD)/src/rtl
 MEASURE_BUILD := $(GRADE_BUILD)/measure
 MEASURE_CLOCK_HZ := 1.2e9
 
-# Two ECO rounds after the flow's own, each at one corner as sign-off times it, with the neighbours on their
-# virtual clocks: setup at SS, then hold at FF (flow/eco_corner.tcl).
-override PNR_STAGES := floorplan scan_swap place cts route eco eco_ss eco_ff finish
+# An ECO round after the flow's own, with the slow corner alone loaded as sign-off loads it, so that the
+# neighbours' virtual clocks time the ports (flow/eco_ss.tcl).
+override PNR_STAGES := floorplan scan_swap place cts route eco eco_ss finish
 stage_database.eco_ss := 5_eco_ss.odb
-stage_database.eco_ff := 5_eco_ff.odb
 stage_previous.eco_ss := eco
-stage_previous.eco_ff := eco_ss
-override stage_previous.finish := eco_ff
-stage_extra.eco_ss := flow/eco_corner.tcl
-stage_extra.eco_ff := flow/eco_corner.tcl
-PNR_STAGE_ENV_finish := FINISH_START=5_eco_ff.odb
+override stage_previous.finish := eco_ss
+PNR_STAGE_ENV_finish := FINISH_START=5_eco_ss.odb

@@ -1,0 +1,99 @@
+Implementation of the 1.2 GHz grade (runs grade-1 to grade-7)
+=============================================================
+
+Release 2.0 is release 1.1's RTL with the result stage's patch (``runs/result-01.rst``) laid out anew at
+833 ps in release 1.1's outlines and pins, in ``build/1200`` (``make grade-1200 TARGET=...``). Each level's
+floorplan and settings are release 1.x's, and the grade adds its constraints (``constraints/1200``) and
+stage hooks (``flow/1200``): release 1.1's pins taken from its routed layout of the level, spare cells after
+global placement, the ``lite_phase`` register's clock delay, and two ECO rounds at one corner each. The layout
+tool runs at 8 threads. Figures of the layout flow are its own extraction and timing, not sign-off's.
+
+Synthesis
+---------
+
+Synthesis builds adders to the clock, so at 833 ps the lane's band accumulator got a wider carry network
+without a change of setting, and the cell areas barely moved (estimates of synthesis, ideal clocks):
+
+======  =========================  =========================  ===============  ============
+Level   941 ps, cells / um2        833 ps, cells / um2        Slack, 833 ps    Start util.
+======  =========================  =========================  ===============  ============
+lane    19,748 / 4,209.6           19,914 / 4,220.0           +4 ps            54.3%
+ingest  8,545 / 1,582.3            8,444 / 1,577.3            +2 ps            54.8%
+top     19,242 / 14,345.3          19,121 / 14,348.6          +2 ps            52.7%
+======  =========================  =========================  ===============  ============
+
+Every level stays inside the floorplan check's window (design review S4), so no outline changed.
+
+Runs
+----
+
+grade-1 (caf1a8e, release 1.1's result stage). The lane closed in the flow at its first run (SS setup
++29.6 ps, FF hold +10.3 ps after routing) and the ingest too (+19.5 / +11.4 ps). The top with release 1.1's
+result stage read ``res_tready`` to ``u_result.out_tdata[14]`` at -57.6 ps at global route in a later run,
+which is finding S1 on a layout. Sign-off of this lane failed its structure check on 21 spare flops whose clock
+pins the tree builder had left unconnected ("spare_0_8.CLK ... undriven"), and repair had given every tied
+pin of a spare cell a tie cell of its own.
+
+grade-2 and grade-3. The spare cells are kept from repair (``dont_touch``), and their flops are hung on the
+nearest ungated leaf of the built tree in the route stage. The lane's global route then left one gcell at
+full vertical capacity (22 of 22) and stopped before detailed routing, so the lane's M3 and M4 keep less in
+reserve, applied in the route hook, where the stage's own adjustments are already set. An early sign-off
+of the ingest on the neighbours' virtual clocks failed its sdc check: inputs held from 86 ps after the mean
+arrival and outputs were due 86 ps short of their budget, so the virtual clocks now take no credit from the
+neighbours' later edge (the specification's budgets count from the mean arrival), and the configurations give
+the virtual clocks their uncertainty.
+
+grade-4 (the result stage's patch in). The top's ``res_tready`` paths met setup at global route (-0.7 ps,
+-57.6 ps before). Global routing after repair overflowed by one track beside the ingest's south-east corner,
+where a spare group had been legalized into the channel, so spare groups now stand only at grid points 5 um
+or more from every macro and partition. A sign-off timing run of the top (``--only sdc,slack,clocks,
+electrical,constrained``) then passed everything but setup at SS, by 3.2 ps on ``res_tready`` to
+``u_result.skid_valid`` and 2.5 ps to ``u_result.show[0]``::
+
+    fail setup/func/SS: -0.003246 ns (at least 0), res_tready to u_result.skid_valid$_SDFF_PP0_/D; 2 of 15907 endpoints miss
+
+That path held two hold buffers (54 ps at SS) that sign-off does not need: its FF hold slack with them was
++45.3 ps. The flow's sessions hold SS and FF together and so count the ports from a register of the engine,
+whose clock path carries the derate, where sign-off counts from the neighbours' virtual clocks. The grade
+therefore runs two ECO rounds after the flow's own, each with one corner loaded as sign-off loads it, setup
+at SS and then hold at FF (``flow/eco_corner.tcl``), and the flow's leads are taken from the reference
+register's own arrival.
+
+grade-5. The top overflowed again beside the ingest's south-east corner (two gcells one track over), where
+about 490 cells of the ring's write path stood in 16 by 10 um. A density screen of 60% over that corner in
+global placement spread them.
+
+grade-6. The screen, written as a soft partial blockage, reached the final DEF, whose reader refused it, so
+the screens are taken off after placement.
+
+grade-7 (8bcec76). Every level routed without overflow. The ECO rounds found nothing to repair at one
+corner, with the flow's own extraction:
+
+======  ============  ==========  =================================  ====================
+Level   SS setup      FF hold     Spare cells (groups of 10)         Phase clock delay
+======  ============  ==========  =================================  ====================
+lane    +27.5 ps      +11.1 ps    210 (21), against 21,212 cells     -
+ingest  +36.2 ps      +11.1 ps    90 (9), against 9,281 cells        -
+top     +14.9 ps      +7.3 ps     320 (32), against 31,585 cells     2 stages, 54.1 ps
+======  ============  ==========  =================================  ====================
+
+The phase register's clock went from 314.8 to 368.9 ps at SS behind two ``BUFx2_ASAP7_75t_R`` stages. The
+route hook found the pin's buffer already an SLVT cell and left it, and the final netlist holds
+``HB1xp67_ASAP7_75t_SL`` there, so the hook's own swap did not decide that cell in this run. Sign-off of each level is recorded in
+``runs/release-2.0.rst``.
+
+grade-8. The lite tree moves with the phase register's clock (design review S8). On run grade-7's layouts
+with the flow's own parasitics, the flat run read FF hold +0.6 ps on ``u_ingest/u_receive.frames[25]`` to
+``u_ingest/u_registers.rdata[25]`` and under +6 ps on six more status bits, paths from ``core_clk`` to the
+``lite_clk`` read registers that the ingest's own constraints, with both clocks at zero at its pins, do not
+see as the engine does. The top's layout measured ``lite_clk`` at the ingest's pin 159.7 ps after
+``core_clk`` at SS (mid of early and late) and 78.8 ps at FF, against 87.5 ps at SS in release 1.0. The
+ingest's constraints now give ``lite_clk`` that offset as source latency (160 ps at SS, 79 ps at FF), which
+its timing views leave out, and the ingest and the top were laid out again.
+
+Not done
+--------
+
+The offset is a planned figure from run grade-7's top, and the top laid out again around the new ingest can
+move it by a few ps; the flat run judges the result. The layout flow's two-corner sessions and sign-off still
+time the ports differently, and the ECO rounds close the gap only where a round finds a miss.
