@@ -279,3 +279,51 @@ The items that are open at the release are listed in the README under
 "Closed and open", with their best figures. The figures that rest on the
 SRAMs' typical-only views (paths into and out of the SRAMs, the engine's and
 ingest's timing models) are estimates.
+
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+Release 2.0 is the engine at ``core_clk`` 833 ps (1.2 GHz) and ``lite_clk``
+1,666 ps, in release 1.1's outline with its pins and pin order, so it drops
+into the same slot. Its RTL is release 1.1's with the result stage's two-entry
+output (``grade1200/result_stage.patch``), whose ports keep release 1.1's value
+in every cycle. Everything in this page holds for it but the periods, and the
+neighbours stay clocked at the 595 ps cap. ``make handoff`` writes its views
+into ``build/handoff-1200/``, laid out as release 1.1's above, with constraints
+from ``constraints/1200``.
+
+The ``lite_phase`` register's clock is delayed by two buffer stages behind the
+tree in release 2.0, so ``lite_clk`` reaches the ingest about 160 ps after
+``core_clk`` at SS, against about 88 ps in release 1.0. The ingest's own
+constraints carry that offset.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 carries spare cells for metal-only fixes, in groups spread over
+each level's core at least 5 um from any macro or partition. Each group holds
+the cells below, side by side, with every input tied low by the group's own
+``TIELOx1_ASAP7_75t_R`` (net ``spare_G_low``) and every output open. The scan
+flop's clock is on the nearest ungated leaf of the level's tree, and it is on
+no scan chain. The cells are named ``spare_G_I``, with G the group and I the
+cell's place in the group.
+
+=====================  =====  =========  ==========  ======
+Cell                   I      Lane (x4)  Ingest      Top
+=====================  =====  =========  ==========  ======
+``INVx2``              0, 1   42         18          64
+``BUFx2``              2      21         9           32
+``NAND2x1``            3      21         9           32
+``NOR2x1``             4      21         9           32
+``AOI21x1``            5      21         9           32
+``OAI21x1``            6      21         9           32
+``XOR2x1``             7      21         9           32
+``SDFHx1``             8      21         9           32
+``TIELOx1``            tie    21         9           32
+groups                        21         9           32
+=====================  =====  =========  ==========  ======
+
+All are RVT cells (``_ASAP7_75t_R``). A metal-only fix disconnects the inputs
+that it needs from the group's tie net, connects them and the output to the
+logic, and routes again the nets that it touched. The base layers, the tie
+cells and the flop's clock stay as they are. Counts are from run grade-10.

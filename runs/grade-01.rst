@@ -1,5 +1,5 @@
-Implementation of the 1.2 GHz grade (runs grade-1 to grade-7)
-=============================================================
+Implementation of the 1.2 GHz grade (runs grade-1 to grade-11)
+==============================================================
 
 Release 2.0 is release 1.1's RTL with the result stage's patch (``runs/result-01.rst``) laid out anew at
 833 ps in release 1.1's outlines and pins, in ``build/1200`` (``make grade-1200 TARGET=...``). Each level's
@@ -90,6 +90,27 @@ see as the engine does. The top's layout measured ``lite_clk`` at the ingest's p
 ``core_clk`` at SS (mid of early and late) and 78.8 ps at FF, against 87.5 ps at SS in release 1.0. The
 ingest's constraints now give ``lite_clk`` that offset as source latency (160 ps at SS, 79 ps at FF), which
 its timing views leave out, and the ingest and the top were laid out again.
+
+grade-9. With the new ingest the top's flat run, on the flow's parasitics, read SS setup -84.0 ps on
+``res_tdata[34]``: the FF hold round had met a -0.8 ps output hold miss at the result pins with an
+``HB1xp67`` at the pin itself, which takes 115 ps at SS to drive the pin's wire. A round at FF alone cannot
+see that cost, so it was dropped, and the flow's own two-corner hold repair, which weighs both corners, is
+left the outputs' hold with an allowance of 10 ps for the reconvergence credit that its reference register
+gives them (the credit on ``res_tdata[0]`` at FF was 20.4 ps).
+
+grade-10 (d9c6fd4). The SS round found nothing to repair (lane +27.5, ingest +34.6, top +9.9 ps). The flat
+run on the flow's parasitics read SS setup +2.1 ps (``res_tdata[37]``) and hold -3.1 ps (``res_tdata[1]``),
+FF setup +151.5 ps and hold -0.2 ps (``res_tdata[0]``). The result outputs' window at SS, from the DMA's
+late edge plus the hold uncertainty to its early edge less the budget, is 632.8 to 853.3 ps, and their
+arrivals span about as much: the entries are clocked behind their clock gates about 70 ps before the select
+copies, and every bit's path meets both at its multiplexer.
+
+grade-11. The entries' clock gates now get the same treatment as the phase register: two ``BUFx2`` stages
+in front of each gate's clock pin, which moved them from 426.3 and 439.0 ps to 479.1 and 491.7 ps at SS,
+next to the select copies. With the flow's parasitics the flat run then read SS setup +8.7 ps and hold
++4.9 ps, FF setup +152.6 ps and hold +8.3 ps; the result outputs read +8.7 / +12.8 ps at SS and +152.6 /
++9.9 ps at FF. The SS round found nothing to repair (top +16.6 ps), and the lane's and the ingest's final
+DEFs equal run grade-10's.
 
 Not done
 --------

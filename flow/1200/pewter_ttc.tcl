@@ -2,10 +2,11 @@
 set spare_share 0.01
 set spare_clearance 5.0
 
-# lite_clk phase register, delayed behind the tree at the slow corner
-set phase_clock_delay 40
+# clock pins delayed behind the tree at the slow corner, in ps: the lite_clk phase register, and the result
+# stage's entry gates
+set clock_pin_delays {{u_lite_phase.phase_q* 40} {u_result.g_output*.u_gate.u_gate 40}}
+set clock_delay_cell BUFx2_ASAP7_75t_R
 set phase_input_cell BUFx4_ASAP7_75t_SL
-set phase_clock_cell BUFx2_ASAP7_75t_R
 
 
 

@@ -10,10 +10,13 @@ foreach {layer adjustment} $::route_adjustments {
 # spare flops on the built tree
 hang_spare_flops
 
-# lite_clk phase register
+# clock pins delayed behind the tree
 # lite_phase comes from the chip's divider at the neighbours' edge and has no logic to trim, so at 833 ps the
-# phase register's clock is delayed behind the tree, which moves every lite_clk sink by as much, and the
-# lite-to-core transfers are repaired below with that delay in place.
+# phase register's clock is delayed, which moves every lite_clk sink by as much (the ingest's constraints carry
+# the offset). The result stage's entries, behind their clock gates, are clocked about 70 ps ahead of the
+# select copies, which spread the result outputs' arrivals over their whole window at SS, so their gates'
+# clocks are delayed too. Each pin gets whole buffer stages until its slow-corner arrival has moved by the
+# level's figure, and repair below sees the delays in place.
 proc latest_core_arrival {pin} {
   lassign [sta::Pin_vertices $pin] vertex
   set latest ""
@@ -34,34 +37,49 @@ proc latest_core_arrival {pin} {
   return $latest
 }
 
-if {[info exists ::phase_clock_delay]} {
+proc delay_clock_pin {inst delay cell prefix} {
   set block [ord::get_db_block]
-  set phase ""
-  foreach inst [$block getInsts] {
-    if {[string match {u_lite_phase.phase_q*} [$inst getName]]} {
-      set phase $inst
-    }
-  }
-  if {$phase eq ""} {
-    error "route: no lite_clk phase register"
-  }
-  set clock_pin [get_pins "[$phase getName]/CLK"]
+  set clock_pin [get_pins "[$inst getName]/CLK"]
   set before [latest_core_arrival $clock_pin]
   set arrival $before
-  lassign [$phase getLocation] x y
+  lassign [$inst getLocation] x y
   set dbu [$block getDefUnits]
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set stages 0
-  while {$arrival - $before < $::phase_clock_delay && $stages < 12} {
-    insert_buffer -buffer_cell $::phase_clock_cell -load_pins $clock_pin -location $location \
-      -buffer_name phase_clock_delay_$stages -net_name phase_clock_$stages
+  while {$arrival - $before < $delay && $stages < 12} {
+    insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location \
+      -buffer_name ${prefix}_delay_$stages -net_name ${prefix}_$stages
     estimate_parasitics -placement
     set arrival [latest_core_arrival $clock_pin]
     incr stages
   }
-  puts [format "route: %d stages delay the phase register's clock from %.1f to %.1f ps" $stages $before $arrival]
+  puts [format "route: %d stages delay %s's clock from %.1f to %.1f ps" $stages [$inst getName] $before $arrival]
+}
 
-  # the pin's buffer ahead of the phase register, unless repair already made it a fast one
+if {[info exists ::clock_pin_delays]} {
+  set block [ord::get_db_block]
+  set index 0
+  foreach item $::clock_pin_delays {
+    lassign $item pattern delay
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        delay_clock_pin $inst $delay $::clock_delay_cell clock_pin$index
+        incr index
+        incr found
+      }
+    }
+    if {!$found} {
+      error "route: no instance for clock delay $pattern"
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# lite_phase's pin buffer, unless repair already made it a fast one
+if {[info exists ::phase_input_cell]} {
+  set block [ord::get_db_block]
   set db [ord::get_db]
   foreach iterm [[[$block findBTerm lite_phase] getNet] getITerms] {
     set inst [$iterm getInst]
@@ -69,8 +87,7 @@ if {[info exists ::phase_clock_delay]} {
     if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master] && ![regexp {^BUF.*_SL$} $master]} {
       puts "route: lite_phase buffer [$inst getName] from $master to $::phase_input_cell"
       $inst swapMaster [$db findMaster $::phase_input_cell]
+      detailed_placement
     }
   }
-  detailed_placement
-  estimate_parasitics -placement
 }
