@@ -468,7 +468,11 @@ top-level bench with the model in place (S6 to S12).
        latest path in synthesis's estimate (+2.9 ps).
      - minor
      - The layout flow times outputs against the same budget as sign-off,
-       without credit from the neighbours' later edge.
+       without credit from the neighbours' later edge. The entries, clocked
+       behind their gates about 70 ps ahead of the select copies, spread the
+       outputs' arrivals over their whole window at SS (flat setup +2.1 ps
+       and hold -3.1 ps on run grade-10's layouts), so their gates' clocks
+       are delayed by two buffer stages (``flow/1200/route.tcl``).
      - sign-off and flat setup on ``res_tdata`` and ``res_tlast``
    * - S10
      - Several figures of the grade's plan were inconsistent (the ready

@@ -13,6 +13,20 @@ pewter_ingest,setup_slack_ns,0.057392
 pewter_ingest,synth_cells,8543
 pewter_ingest,timed_endpoints,15422
 pewter_ingest,wire_length_um,54515.7
+pewter_ingest_1200,bench_allmatch_frame_cycles,1116
+pewter_ingest_1200,bench_frame_cycles,1122
+pewter_ingest_1200,cell_area_um2,1910.17
+pewter_ingest_1200,core_area_um2,2924.16
+pewter_ingest_1200,die_area_um2,3064.42
+pewter_ingest_1200,excepted_endpoints,0
+pewter_ingest_1200,exceptions,1
+pewter_ingest_1200,hold_slack_ns,0.013278
+pewter_ingest_1200,period_ns,0.833
+pewter_ingest_1200,power_mw,12.4462
+pewter_ingest_1200,setup_slack_ns,0.036809
+pewter_ingest_1200,synth_cells,8447
+pewter_ingest_1200,timed_endpoints,15422
+pewter_ingest_1200,wire_length_um,58074.9
 pewter_ingest_eco,bench_allmatch_frame_cycles,1116
 pewter_ingest_eco,bench_frame_cycles,1122
 pewter_ingest_eco,cell_area_um2,1813.21
@@ -41,6 +55,20 @@ pewter_lane,setup_slack_ns,0.031168
 pewter_lane,synth_cells,19746
 pewter_lane,timed_endpoints,34449
 pewter_lane,wire_length_um,177240
+pewter_lane_1200,bench_allmatch_frame_cycles,1116
+pewter_lane_1200,bench_frame_cycles,1122
+pewter_lane_1200,cell_area_um2,4373.88
+pewter_lane_1200,core_area_um2,7798.43
+pewter_lane_1200,die_area_um2,7992.87
+pewter_lane_1200,excepted_endpoints,0
+pewter_lane_1200,exceptions,1
+pewter_lane_1200,hold_slack_ns,0.011166
+pewter_lane_1200,period_ns,0.833
+pewter_lane_1200,power_mw,19.7495
+pewter_lane_1200,setup_slack_ns,0.033518
+pewter_lane_1200,synth_cells,19912
+pewter_lane_1200,timed_endpoints,34449
+pewter_lane_1200,wire_length_um,175759
 pewter_ttc,bench_allmatch_frame_cycles,1116
 pewter_ttc,bench_frame_cycles,1122
 pewter_ttc,cell_area_um2,5346.68
