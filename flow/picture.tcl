@@ -8,4 +8,7 @@ set options {}
 foreach control {Nets/Power Nets/Ground {Instances/Physical/Fill cell} Layers/M3 Layers/M4 Layers/M5 Layers/M6} {
   lappend options -display_option [list $control false]
 }
-save_image -resolution 0.2 {*}$options $results/final/$level.png
+# a README's small copy takes a coarser resolution and a path of its own
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+set picture [expr {[info exists ::env(PICTURE)] ? $::env(PICTURE) : "$results/final/$level.png"}]
+save_image -resolution $resolution {*}$options $picture

@@ -86,3 +86,9 @@ handoff-grade-1200: $(GRADE_1200_RELEASE) $(GRADE_1200)/src.done
 .PHONY: handoff-grade
 handoff-grade:
 	$(MAKE) handoff-views HANDOFF=build/handoff-1200 HANDOFF_WORK=build/handoff-1200-checks HANDOFF_CONSTRAINTS=constraints/1200
+
+# the README's picture of release 2.0's engine, written from its routed layout
+.PHONY: grade-1200-picture
+grade-1200-picture: $(GRADE_1200)/pewter_ttc/stamps/finish.done
+	LEVEL=pewter_ttc RESULTS=$(GRADE_1200)/pewter_ttc QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.42 \
+	  PICTURE=runs/release-2.0.png openroad -no_splash -exit flow/picture.tcl > $(GRADE_1200)/pewter_ttc/logs/readme_picture.log 2>&1
