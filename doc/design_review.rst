@@ -472,7 +472,9 @@ top-level bench with the model in place (S6 to S12).
        behind their gates about 70 ps ahead of the select copies, spread the
        outputs' arrivals over their whole window at SS (flat setup +2.1 ps
        and hold -3.1 ps on run grade-10's layouts), so their gates' clocks
-       are delayed by two buffer stages (``flow/1200/route.tcl``).
+       are delayed by one buffer stage (``flow/1200/route.tcl``). Two stages
+       put the entries 59.3 ps from the mean arrival, against the 41.7 ps
+       (5% of the period) that sign-off allows a port register.
      - sign-off and flat setup on ``res_tdata`` and ``res_tlast``
    * - S10
      - Several figures of the grade's plan were inconsistent (the ready
@@ -492,3 +494,14 @@ top-level bench with the model in place (S6 to S12).
      - minor
      - The interface requires a core reset after scan.
      - ``doc/interface.rst``
+   * - S13
+     - In shift mode the ports count from a register of the engine at its
+       mean arrival, whose clock path carries the early derate, so hold from
+       ``res_tready`` was timed about 25 ps stricter there than in
+       functional mode, and sign-off of the top's layout of run grade-11
+       missed it by 16.4 ps at SS, where the layout flow, which times the
+       functional mode alone, had met it.
+     - serious
+     - In shift mode the tester's ports count from a virtual clock at the
+       registers' mean arrival, as the neighbours' do in functional mode.
+     - sign-off of ``pewter_ttc_1200``, shift mode

@@ -15,8 +15,10 @@ set check max
 
 extract_for_timing 5_eco_${eco_corner}_before
 report_stage 5_eco_${eco_corner}_before
+# A level's settings can ask this round for a margin of its own (eco_setup_margin), in ps.
+set margin [expr {[info exists ::eco_setup_margin] ? $::eco_setup_margin : $setup_margin}]
 set before [sta::worst_slack_cmd $check]
-if {$before >= 0} {
+if {$before * 1e12 >= $margin} {
   puts [format "eco %s: nothing to repair, worst %s slack %.1f ps" $eco_corner $check [expr {$before * 1e12}]]
   save_stage 5_eco_ss.odb
   exit
@@ -33,7 +35,27 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# Hold is not timed at this corner, so no buffer is taken out.
+repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_buffer_removal
+
+# The registers that launch the ends still under the margin take their SLVT twins, which share their
+# footprint and pins, so no wire changes.
+set db [ord::get_db]
+set swapped {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+  set start [get_full_name [get_property $path startpoint]]
+  set inst [$block findInst [regsub {/[^/]+$} $start {}]]
+  if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set twin [$db findMaster [regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL}]]
+  if {$twin ne "NULL" && [$twin getName] ne $master && [$inst getName] ni $swapped} {
+    $inst swapMaster $twin
+    lappend swapped [$inst getName]
+  }
+}
+puts "eco ss: [llength $swapped] launching registers on their SLVT twins: [lrange $swapped 0 9]"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {

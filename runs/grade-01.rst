@@ -1,4 +1,4 @@
-Implementation of the 1.2 GHz grade (runs grade-1 to grade-11)
+Implementation of the 1.2 GHz grade (runs grade-1 to grade-14)
 ==============================================================
 
 Release 2.0 is release 1.1's RTL with the result stage's patch (``runs/result-01.rst``) laid out anew at
@@ -111,6 +111,32 @@ next to the select copies. With the flow's parasitics the flat run then read SS 
 +4.9 ps, FF setup +152.6 ps and hold +8.3 ps; the result outputs read +8.7 / +12.8 ps at SS and +152.6 /
 +9.9 ps at FF. The SS round found nothing to repair (top +16.6 ps), and the lane's and the ingest's final
 DEFs equal run grade-10's.
+
+Sign-off of run grade-11 with ``--record``: ``pewter_lane_1200`` and ``pewter_ingest_1200`` gave SIGNOFF
+PASS (lane setup +33.5 ps and hold +11.2 ps, ingest +36.8 and +13.3 ps). The top's run was stopped after its
+first checks had failed::
+
+    fail hold/shift/SS: -0.016416 ns (at least 0), res_tready to u_result.skid_valid$_SDFF_PP0_/D; 2 of 22949 endpoints miss
+    fail port_skew/func/SS/core_clk: 0.059292 ns (at most 0.04165), u_result.g_output[0].value[3]$_DFF_P_/CLK at 0.5526, mean 0.4933; 72 of 139 port registers over
+
+The entries' two delay stages put them 59.3 ps from the mean arrival, over the 5% of the period that
+sign-off allows a port register, so they get one stage. In shift mode the ports counted from a register of
+the engine whose clock path carries the early derate, about 25 ps stricter than functional mode's virtual
+clocks, and the layout flow times functional mode alone; the shift mode's ports now count from a virtual
+tester's clock at the mean arrival (design review S13).
+
+grade-12 and grade-13. With one stage on the entries' gates (426.3 to 454.8 ps and 439.0 to 467.3 ps), the
+top overflowed one gcell just below the density screen, which now reaches down to the top of lane 1.
+
+Sign-off of run grade-13 (stopped after 23 of its checks, every one but ``slack`` passing, ``clocks`` and
+``sdc`` among them) missed setup at SS on three result outputs::
+
+    fail output_setup/func/SS: -0.005003 ns (at least 0), u_result.g_output[1].value[64]$_DFF_P_/QN to res_tlast; 3 of 114 endpoints miss, by 0.005658 ns in all
+
+The layout's round at SS alone had read +13.8 ps on the same path. Its arrival was within 5 ps of
+sign-off's, but sign-off took the mean arrival of the top's registers, from which the outputs' setup counts,
+14 ps earlier (499.6 against 513.6 ps). The round now repairs the top's setup to 20 ps, without taking out
+buffers, since it does not time hold (run grade-14).
 
 Not done
 --------

@@ -14,6 +14,12 @@ name = "neighbour_*"
 modes = ["func"]
 uncertainty_ns = [0.008, 0.028]
 
+# the tester's virtual clock in shift mode
+[[timing.clock]]
+name = "tester_*"
+modes = ["shift"]
+uncertainty_ns = [0.008, 0.028]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/1200/pewter_ttc.func.sdc"]

@@ -212,3 +212,25 @@ proc clock_pin_offset {clock offsets} {
   puts [format "clock %s: %.1f ps later at the pin for setup, %.1f ps for hold" $clock \
     [dict get $offsets slow] [dict get $offsets $fastest]]
 }
+
+# The tester's clock, for the ports in shift mode: in a session of one corner a virtual clock at the
+# registers' mean arrival, so that no timer credits the engine's tree to the tester, and in one of several
+# corners the mean arrival's register itself.
+proc tester_clock {clock} {
+  set corners [loaded_corners]
+  if {[llength $corners] > 1} {
+    return [at_mean_arrival $clock]
+  }
+  set mean 0.0
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set mean [mean_clock_arrival $clock]
+  }
+  set name tester_$clock
+  set period [get_property [get_clocks $clock] period]
+  create_clock -name $name -period $period -waveform [list 0 [expr {$period / 2.0}]]
+  set_clock_latency -source $mean [get_clocks $name]
+  set_clock_uncertainty -setup 28 [get_clocks $name]
+  set_clock_uncertainty -hold 8 [get_clocks $name]
+  puts [format "tester clock %s: %.1f ps" $name $mean]
+  return [list -clock $name]
+}

@@ -25,10 +25,11 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# ports against the mean clock arrival; the tester drives and samples every port, and 4 ns each way
-# leaves 6 ns inside at the shift clock
+# ports against the mean clock arrival, on the tester's own clock; the tester drives and samples every
+# port, and 4 ns each way leaves 6 ns inside at the shift clock
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
+source [file join [file dirname [info script]] neighbours.tcl]
+set core [tester_clock core_clk]
 set outside 4000
 
 # scan chains
