@@ -791,7 +791,26 @@ least, in whole buffer stages, and its input buffer is a fast one. The ``lite_cl
 575 to 600 ps against the 714 ps cap, and the fast corner's 90 ps of hold on
 that pin gives the delay. The 137 status and counter bits that pass from
 ``core_clk`` to the ``lite_clk`` read path and the lite-to-core transfers are
-timed again with the later lite tree.
+timed again with the later lite tree: ``lite_clk`` reaches the ingest's pin
+about 160 ps after ``core_clk`` at SS and 79 ps at FF, against about 88 ps at
+SS in release 1.0, and the ingest's constraints carry that offset so that its
+own repair sees those paths.
+
+In shift mode the tester drives and samples the ports, with 4 ns each way as
+in release 1.1, counted from a virtual clock at the registers' mean arrival,
+so that shift mode takes no credit from the engine's tree either.
+
+The result outputs' window at SS runs from the DMA's late edge plus the hold
+uncertainty (632.8 ps) to 335 ps after the registers' mean arrival (the
+period less the budget and the setup uncertainty), about 180 to 220 ps wide
+with the mean at 480 to 520 ps. A path's own spread between its early and
+late timing, from the 5% derate on its clock and data, takes most of that, so
+every result output's arrival must sit near the middle. The result entries,
+behind their clock gates, are clocked one buffer stage later than the tree
+gives them, next to the select copies, and no further, because sign-off holds
+a port register within 5% of the period (41.7 ps) of the mean arrival. The
+layout's last round repairs the top's setup at SS alone to 20 ps, with the
+registers that launch the worst result outputs on their SLVT twins.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

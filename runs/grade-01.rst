@@ -1,4 +1,4 @@
-Implementation of the 1.2 GHz grade (runs grade-1 to grade-14)
+Implementation of the 1.2 GHz grade (runs grade-1 to grade-15)
 ==============================================================
 
 Release 2.0 is release 1.1's RTL with the result stage's patch (``runs/result-01.rst``) laid out anew at
@@ -137,6 +137,26 @@ The layout's round at SS alone had read +13.8 ps on the same path. Its arrival w
 sign-off's, but sign-off took the mean arrival of the top's registers, from which the outputs' setup counts,
 14 ps earlier (499.6 against 513.6 ps). The round now repairs the top's setup to 20 ps, without taking out
 buffers, since it does not time hold (run grade-14).
+
+grade-14 (0f3ecd3). The round to 20 ps put the two registers that launched its two worst ends on their SLVT
+twins. Sign-off of that top passed 22 of its checks, ``clocks``, ``sdc``, ``ir`` and ``power`` among them
+(the run was stopped before the rest), and missed output setup at SS by 0.7 ps::
+
+    fail output_setup/func/SS: -0.000653 ns (at least 0), u_result.g_output[0].value[33]$_DFF_P_/QN to res_tdata[33]; 2 of 114 endpoints miss, by 0.000671 ns in all
+
+There the layout's round had read +20.5 ps. Paths launched by the entries, behind their clock gates, read
+about 21 ps better in the layout's session than at sign-off, and those launched by the select copies about
+14 ps, so the round now repairs to 30 ps (run grade-15, 24 entries on their SLVT twins, worst +16.1 ps on
+``show[4]`` to ``res_tdata[60]`` in the layout's session).
+
+Flat on the layout flow's parasitics, run grade-15's engine read SS setup -20.0 ps on ``res_tdata[60]`` and
+-15.1 ps on ``res_tlast``, and FF hold +2.5 ps. The flat run counts the outputs' setup from the mean arrival
+of all the engine's registers (478.3 ps at SS), the partitions' included, which lies about 21 ps before the
+top's own registers' mean that the top's sign-off takes (499.6 ps). The result outputs' window at SS is
+632.8 to 813.3 ps by the flat mean. Each output bit is launched from the select copies, whose paths through
+the multiplexer are the longest, and from the entries, whose paths are the shortest, and the layout flow's
+hold repair pads the short ones after the multiplexer, on the path that both share, so the select's paths
+lose the padding too.
 
 Not done
 --------

@@ -20,5 +20,6 @@ set place_screens {{105.5 72.0 114.0 92.0 60}}
 # repair
 # Sign-off took the mean arrival of the top's registers 14 ps earlier than the layout's session of one corner
 # did in run grade-13, and the result outputs count their setup from it: res_tlast read +13.8 ps there and
-# -5.0 ps at sign-off. The round at SS alone therefore repairs setup to 20 ps.
-set eco_setup_margin 20
+# -5.0 ps at sign-off, and after a round to 20 ps res_tdata[33] read +20.5 ps there and -0.7 ps at sign-off.
+# The round at SS alone therefore repairs setup to 30 ps.
+set eco_setup_margin 30
