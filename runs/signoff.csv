@@ -84,6 +84,21 @@ pewter_ttc,setup_slack_ns,0.03815
 pewter_ttc,synth_cells,19221
 pewter_ttc,timed_endpoints,39058
 pewter_ttc,wire_length_um,416120
+pewter_ttc_1200,bench_allmatch_frame_cycles,1116
+pewter_ttc_1200,bench_frame_cycles,1122
+pewter_ttc_1200,cell_area_um2,5471.79
+pewter_ttc_1200,core_area_um2,62689.8
+pewter_ttc_1200,die_area_um2,63805.1
+pewter_ttc_1200,excepted_endpoints,8
+pewter_ttc_1200,exceptions,7
+pewter_ttc_1200,hold_slack_ns,-0.00335
+pewter_ttc_1200,max_delays_ns,0.833
+pewter_ttc_1200,period_ns,0.833
+pewter_ttc_1200,power_mw,155.945
+pewter_ttc_1200,setup_slack_ns,0.000112
+pewter_ttc_1200,synth_cells,19100
+pewter_ttc_1200,timed_endpoints,39086
+pewter_ttc_1200,wire_length_um,417187
 pewter_ttc_eco,bench_allmatch_frame_cycles,1116
 pewter_ttc_eco,bench_frame_cycles,1122
 pewter_ttc_eco,cell_area_um2,5346.68
