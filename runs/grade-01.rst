@@ -158,9 +158,59 @@ the multiplexer are the longest, and from the entries, whose paths are the short
 hold repair pads the short ones after the multiplexer, on the path that both share, so the select's paths
 lose the padding too.
 
+Sign-off of run grade-15 (34dbd1a, with ``--record``)::
+
+    SIGNOFF FAIL pewter_ttc_1200 (not signed off): 29 passed; failed: slack, levels; not applicable: antenna, rebuilt, record
+    fail output_hold/func/TT: -0.00335 ns (at least 0), u_result.g_output[1].value[51]$_DFF_P_/QN to res_tdata[51]; 1 of 114 endpoints miss
+    fail pewter_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+Setup at SS now passes, and one output misses hold at TT, a corner that the layout flow does not time. The
+``levels`` item failed because the partitions' GDS files were written again by later layout runs after their
+own sign-off runs (their DEFs are unchanged). Every other check passed, ``faults``, ``gatesim``, ``ir`` and
+``clocks`` among them. The grade's own checks on this top (``make grade-1200 TARGET="flat-timing
+clock-insertion vt-share"``, and ``scan-flush`` before it)::
+
+    flat func  SS setup    -15.8 ps (total    -217.6)  hold      6.2 ps (total       0.0)
+    flat func  FF setup    146.4 ps (total       0.0)  hold      6.2 ps (total       0.0)
+    flat shift SS setup    786.8 ps (total       0.0)  hold      7.7 ps (total       0.0)
+    flat shift FF setup    811.5 ps (total       0.0)  hold      8.4 ps (total       0.0)
+    core_clk   36627 pins  insertion  576.0 ps (limit 595.0) at spare_7_8/CLK  mean  520.7 ps ... skew  91.9 ps (limit 100.0)  pass
+    lite_clk     144 pins  insertion  589.8 ps (limit 714.0) ... skew  26.2 ps (limit 100.0)  pass
+    pewter_lane 3.5  pewter_ingest 3.4  pewter_ttc 7.8 (SLVT, % of cells)  pass
+    scan-flush pewter_ttc: pass (6 chains, 0 wrong bits)
+
+The result outputs' timing is listed in ``signoff/pending``. The three attempts on it were the entries'
+gates clocked one stage later, the round at SS to 20 ps and the round to 30 ps with SLVT launch registers.
+By the outputs' setup alone, which counts one for one with the period, the flat engine would close at about
+849 ps; that was not run.
+
+Releases 1.0 and 1.1
+--------------------
+
+At commit 34dbd1a the main build's release 1.x files were built again from the committed scripts and
+compared with a clean build of commit 8a33181 (``make -k -j3 -O signoff`` in a clone, whose own sign-off
+failed only its ``lock`` and ``levels`` items, as the grade's locked limits were not yet in that commit).
+Every file compared is byte for byte equal (sha256, first 16 digits):
+
+===================================  ==================
+File                                 sha256
+===================================  ==================
+``pewter_lane/1_synth.v``            32664f8d2b80862f
+``pewter_lane/final/final.def``      42573430085bcdd7
+``pewter_ingest/1_synth.v``          cb128ad9165e2f5e
+``pewter_ingest/final/final.def``    3aa4e623a40c9897
+``pewter_ttc/1_synth.v``             2d253f3aa85ea412
+``pewter_ttc/final/final.def``       7da2914319d87c0e
+``eco/pewter_ingest/1_synth.v``      e65bbaab50aebeb2
+``eco/pewter_ingest/final/final.def``  4c5fd3ccb1a5d0d0
+===================================  ==================
+
+Release 1.x's sign-off was not run again at that commit; its figures in ``runs/signoff.csv`` are unchanged.
+
 Not done
 --------
 
-The offset is a planned figure from run grade-7's top, and the top laid out again around the new ingest can
+Release 2.0's clean run, and sign-off of the partitions on their final GDS files, were not made. The
+offset is a planned figure from run grade-7's top, and the top laid out again around the new ingest can
 move it by a few ps; the flat run judges the result. The layout flow's two-corner sessions and sign-off still
 time the ports differently, and the ECO rounds close the gap only where a round finds a miss.

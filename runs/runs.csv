@@ -64,3 +64,5 @@ release-1.1,all,signoff,38.2,0,10.2,0,0,5346.7,release-1.1.rst,make -j3 signoff 
 guards-01,pewter_ttc+pewter_ingest,simulation,,,,,,,guards-01.rst,make guard-checks and make ingest-window-start at e4ce2ce on release 1.1 sources: 3 guards each fail once alone on an altered copy (18.0 s); WINDOW stored at -2..+2 cycles from a window start passes on rtl and 1.1; late-setting copy fails at -1 (2.0 s)
 result-01,pewter_ttc,synth,,,,,,3343.4,result-01.rst,1.2 GHz grade result stage as grade1200/result_stage.patch: res_tready reaches 7 registers (out_tvalid skid_valid 5 show copies) against 67; result-compare seeds 1 and 2 pass (400k cycles each 8.1 s and 8.8 s) and both altered copies fail; grade-1200-bench 12 of 12 pass with 1122/1116 frame cycles (76.5 s); no layout
 flat-virtual-01,pewter_ttc,flat,30.9,0,4.6,,,,flat-virtual-01.rst,releases 1.0 and 1.1 flat port timing against virtual neighbours clocks (no reconvergence credit) on a clean build of 8a33181: both func SS +30.9/+10.4 FF +218.2/+4.6 (credited 1.0 +20.6/+10.2 and 1.1 +28.1/+10.2 hold); no port fails
+grade-14,pewter_ttc,signoff,-0.7,-0.7,,0,0,,grade-01.rst,1.2 GHz grade top at 0f3ecd3: sign-off passed every check it reached but slack (output setup SS res_tdata[33]); stopped early
+grade-15,pewter_ttc,signoff,-15.8,-217.6,-3.4,0,0,,grade-01.rst,1.2 GHz grade top at 34dbd1a: SIGNOFF FAIL on slack (output hold TT -3.4 ps res_tdata[51]) and levels (partition GDS rewritten); flat func SS -15.8/+6.2 FF +146.4/+6.2; lane and ingest SIGNOFF PASS; 1.x netlists and DEFs equal to 8a33181
