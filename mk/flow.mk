@@ -28,22 +28,26 @@ FORCE:
 
 # Each stage is redone when the content of its inputs changes, not their dates. A stamp holds the hash of the
 # stage's scripts, settings, constraints and the stamp of the stage before, and is rewritten only when it differs.
+# A level may have a stage list of its own (PNR_STAGES_<level>) and a stage before of its own
+# (stage_previous.<level>.<stage>), and a stage's environment for one level (PNR_STAGE_ENV_<level>_<stage>).
+stage_before = $(or $(stage_previous.$(1).$(2)),$(stage_previous.$(2)))
+
 # $(1) level, $(2) stage
 define pnr_stage_rules
-$(PNR_BUILD)/$(1)/stamps/$(2).hash: FORCE $$(if $$(stage_previous.$(2)),$(PNR_BUILD)/$(1)/stamps/$$(stage_previous.$(2)).hash)
+$(PNR_BUILD)/$(1)/stamps/$(2).hash: FORCE $$(if $$(call stage_before,$(1),$(2)),$(PNR_BUILD)/$(1)/stamps/$$(call stage_before,$(1),$(2)).hash)
 	@mkdir -p $$(@D)
 	@{ echo '$$(PNR_RUN)'; \
 	   sha256sum flow/common.tcl flow/$(2).tcl $(stage_extra.$(2)) $$(sort $$(wildcard flow/$(1)/*)) $$(PNR_SDC_$(1)) $$(PNR_NEIGHBOURS) \
 	     $$(wildcard $$(PNR_HOOKS)/$(2).tcl) $$(PNR_HASH_EXTRA) $$(PNR_HASH_EXTRA_$(1)) \
 	     $$(PNR_INPUTS_$(1)) \
-	     $$(if $$(stage_previous.$(2)),$(PNR_BUILD)/$(1)/stamps/$$(stage_previous.$(2)).hash,$$(PNR_NETLIST_$(1))) \
+	     $$(if $$(call stage_before,$(1),$(2)),$(PNR_BUILD)/$(1)/stamps/$$(call stage_before,$(1),$(2)).hash,$$(PNR_NETLIST_$(1))) \
 	     | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(PNR_BUILD)/$(1)/stamps/$(2).done: $(PNR_BUILD)/$(1)/stamps/$(2).hash \
-    $$(if $$(stage_previous.$(2)),$(PNR_BUILD)/$(1)/stamps/$$(stage_previous.$(2)).done)
+    $$(if $$(call stage_before,$(1),$(2)),$(PNR_BUILD)/$(1)/stamps/$$(call stage_before,$(1),$(2)).done)
 	@mkdir -p $(PNR_BUILD)/$(1)/logs
-	LEVEL=$(1) RESULTS=$(PNR_BUILD)/$(1) NETLIST=$$(PNR_NETLIST_$(1)) SDC_FILE=$$(PNR_SDC_$(1)) $$(PNR_STAGE_ENV_$(2)) \
+	LEVEL=$(1) RESULTS=$(PNR_BUILD)/$(1) NETLIST=$$(PNR_NETLIST_$(1)) SDC_FILE=$$(PNR_SDC_$(1)) $$(PNR_STAGE_ENV_$(2)) $$(PNR_STAGE_ENV_$(1)_$(2)) \
 	  PNR_HOOKS=$$(PNR_HOOKS) $$(call pnr_stage,flow/$(2).tcl,$(PNR_BUILD)/$(1)/logs/$(2).log)
 	test -s $(PNR_BUILD)/$(1)/$$(stage_database.$(2))
 	cp $$< $$@
@@ -57,7 +61,7 @@ PNR_SDC_$(1) ?= constraints/$(1).func.sdc
 # synthesis first, whenever its own inputs have changed
 $(PNR_BUILD)/$(1)/stamps/floorplan.hash: $$(PNR_NETLIST_$(1))
 
-$$(foreach stage,$$(PNR_STAGES),$$(eval $$(call pnr_stage_rules,$(1),$$(stage))))
+$$(foreach stage,$$(or $$(PNR_STAGES_$(1)),$$(PNR_STAGES)),$$(eval $$(call pnr_stage_rules,$(1),$$(stage))))
 
 $(PNR_BUILD)/$(1)/final/$(1)_%.lib: $(PNR_BUILD)/$(1)/stamps/finish.done flow/views.tcl
 	LEVEL=$(1) RESULTS=$(PNR_BUILD)/$(1) SDC_FILE=$$(PNR_SDC_$(1)) VIEW_CORNER=$$* \

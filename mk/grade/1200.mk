@@ -44,3 +44,12 @@ stage_database.eco_ss := 5_eco_ss.odb
 stage_previous.eco_ss := eco
 override stage_previous.finish := eco_ss
 PNR_STAGE_ENV_finish := FINISH_START=5_eco_ss.odb
+
+# The top then gets rounds with SS, TT and FF loaded, each in a timing mode of its own, so that its ports are
+# timed against the neighbours' virtual clocks at every corner (flow/eco_scenes.tcl, run grade-16).
+PNR_STAGES_pewter_ttc := $(PNR_STAGES:finish=eco_scenes finish)
+stage_database.eco_scenes := 5_eco_scenes.odb
+stage_previous.eco_scenes := eco_ss
+stage_extra.eco_scenes := flow/scenes.tcl
+stage_previous.pewter_ttc.finish := eco_scenes
+PNR_STAGE_ENV_pewter_ttc_finish := FINISH_START=5_eco_scenes.odb
