@@ -29,7 +29,7 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS) $(ECO_LEVELS)): signoff-%:
 
 signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 	@status=0; for level in $(SIGNOFF_LEVELS); do \
-	  test "$$(cat $(SIGNOFF_STATUS)/$$level$(GRADE_SUFFIX))" = 0 || { echo "sign-off of $$level$(GRADE_SUFFIX) failed"; status=1; }; \
+	  test "$$(cat $(SIGNOFF_STATUS)/$${level}$(GRADE_SUFFIX))" = 0 || { echo "sign-off of $${level}$(GRADE_SUFFIX) failed"; status=1; }; \
 	done; exit $$status
 
 # Each own check runs, and the target fails if any of them failed.
