@@ -101,12 +101,14 @@ modes = ["func"]
 reason = "asynchronous pins, each synchronized by two flops on its own clock"
 
 # faults of this design that the project's own tests must catch; the grade's copy of the sources is made
-# again from the faulty RTL. The result stage's fault is a grade patch of its own, because the grade's
+# again from the faulty RTL, and the ring's latency run reads that copy (GRADE=1200), whichever make the
+# sign-off run is started from. The result stage's fault is a grade patch of its own, because the grade's
 # result stage patch replaces the output register that release 1.1's fault alters.
 [[fault]]
 name = "ring_bank_extra_stage_latency"
+build = "make grade-1200-sources"
 patch = "tests/faults/ring_bank_extra_stage.patch"
-command = "make ring-latency"
+command = "make GRADE=1200 ring-latency"
 says = "latency differs between banks"
 
 [[fault]]
