@@ -91,11 +91,11 @@ pewter_ttc_1200,core_area_um2,62689.8
 pewter_ttc_1200,die_area_um2,63805.1
 pewter_ttc_1200,excepted_endpoints,8
 pewter_ttc_1200,exceptions,7
-pewter_ttc_1200,hold_slack_ns,-0.00335
+pewter_ttc_1200,hold_slack_ns,0.003245
 pewter_ttc_1200,max_delays_ns,0.833
 pewter_ttc_1200,period_ns,0.833
-pewter_ttc_1200,power_mw,155.945
-pewter_ttc_1200,setup_slack_ns,0.000112
+pewter_ttc_1200,power_mw,247.391
+pewter_ttc_1200,setup_slack_ns,0.024106
 pewter_ttc_1200,synth_cells,19100
 pewter_ttc_1200,timed_endpoints,39086
 pewter_ttc_1200,wire_length_um,417187
