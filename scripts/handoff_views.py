@@ -51,15 +51,14 @@ def sign_off_report(arguments, level):
 def check_runs(arguments, lines):
     """Each level's sign-off run must be of the files that are handed off: every built file that it read is
     still as it read it, at the path where it read it."""
-    constraints = Path(arguments.constraints)
     for level in levels_of(arguments):
         report = sign_off_report(arguments, level)
         checked = 0
         for name, recorded in report.get("inputs", {}).items():
-            if name.startswith("build/"):
+            # read where the run read it, from the project's root: a grade's run names its own folder
+            # (constraints/1200/...)
+            if name.startswith(("build/", "constraints/")):
                 path = Path(name)
-            elif name.startswith("constraints/"):
-                path = constraints / name[len("constraints/"):]
             else:
                 continue
             if not path.is_file():
