@@ -505,3 +505,18 @@ top-level bench with the model in place (S6 to S12).
      - In shift mode the tester's ports count from a virtual clock at the
        registers' mean arrival, as the neighbours' do in functional mode.
      - sign-off of ``pewter_ttc_1200``, shift mode
+   * - S14
+     - The layout flow's rounds load SS and FF in one timing mode, so the
+       ports are timed from one lead for both corners and TT is not timed.
+       Their hold repair padded the result outputs after the output
+       multiplexer, which also delayed the select copies' long paths, and the
+       top's sign-off moved between an output setup miss at SS (-0.7 ps, run
+       grade-14) and an output hold miss at TT (-3.4 ps, run grade-15).
+     - serious
+     - The top's last stage (``eco_scenes``) loads SS, TT and FF each as a
+       timing mode of its own with that corner's virtual clocks, takes out
+       the earlier hold padding in the cones of the result outputs and
+       ``ev_tready``, and repairs setup and hold at every corner, routed and
+       extracted each round (run grade-16).
+     - sign-off of ``pewter_ttc_1200`` at SS, TT and FF; the grade's flat
+       timing

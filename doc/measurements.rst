@@ -220,3 +220,24 @@ cycles, and the next frame's first beat waits for the ring space that the
 current frame's correlation releases. The same run's two-event frames with 32
 lags took 584 cycles a frame. Neither figure is part of the frame budget,
 which is stated for 240-event frames.
+
+Release 1.1 and the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make measure-1.1`` repeats the runs above on release 1.1's patched sources
+and bench, and ``make grade-1200 TARGET=measure`` on the grade's sources at
+``+period_ns=0.833``. Both were run at commit 141102f, the release 2.0 commit,
+in the work tree of the release run after it ended (``runs/release-2.0.rst``).
+Both gave every frame-cycle and latency figure on this page unchanged, as the
+grade changes no cycle behaviour:
+
+==============  ==========  ===============  ===============  ==========================
+Release         Clock       Worst frame      Frames/s         Window-end frame
+==============  ==========  ===============  ===============  ==========================
+1.1             1.0625 GHz  2,064 cycles     514,777          3,526 cycles (301,333/s)
+2.0 (grade)     1.2 GHz     2,064 cycles     581,395          3,526 cycles (340,329/s)
+==============  ==========  ===============  ===============  ==========================
+
+Against the target of 480,000 frames/s, the grade leaves 21% of margin at
+its worst frame; the budget of 2,200 cycles gives 545,455 frames/s at
+1.2 GHz.

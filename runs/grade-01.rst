@@ -1,4 +1,4 @@
-Implementation of the 1.2 GHz grade (runs grade-1 to grade-15)
+Implementation of the 1.2 GHz grade (runs grade-1 to grade-16)
 ==============================================================
 
 Release 2.0 is release 1.1's RTL with the result stage's patch (``runs/result-01.rst``) laid out anew at
@@ -184,6 +184,34 @@ gates clocked one stage later, the round at SS to 20 ps and the round to 30 ps w
 By the outputs' setup alone, which counts one for one with the period, the flat engine would close at about
 849 ps; that was not run.
 
+grade-16 (ce8d37b). The flow's rounds load SS and FF in one timing mode, so the constraints that give the
+neighbours' virtual clocks their latency and derate are read once for both corners, and the ports are timed
+from one lead that fits neither corner exactly; TT is not loaded at all. A new stage of the top,
+``eco_scenes`` (``flow/eco_scenes.tcl``, ``flow/scenes.tcl``, with the grade's settings in
+``flow/1200/eco_scenes.tcl``), runs after the SS round on the routed database: it loads SS, TT and FF each
+as a timing mode of its own with that corner's constraints and parasitics, so that each corner sees its
+own virtual clocks as sign-off does one corner a run. Loaded with the sign-off run's own parasitics of run
+grade-15's top, the session read that run's TT output hold miss as -3.26 ps against sign-off's -3.35 ps,
+and the SS output setup within 0.1 ps of it. With the flow's own extraction the clock pins arrive about
+5 ps earlier than with sign-off's (mean 494.0 against 499.4 ps at SS), so the session reads the ports about
+4 ps worse on setup and hold alike, which the margins below cover.
+
+The stage takes out the flow's 240 hold buffers in the cones of the result outputs and ``ev_tready``
+(``scene_unpad_ports``), which sat after the output multiplexer and delayed the select copies' long paths,
+then repairs setup to 25 ps and hold to 5 ps at every corner in up to three rounds, each routed and
+extracted again. Two rounds were run. In the session the ports' worst setup at SS went from -3.5 to
++19.1 ps (``res_tready`` to ``u_result.skid_valid``; the result outputs +22.5 ps, ``res_tdata[21]``) and
+their worst hold from -7.0 ps at TT to +0.9 ps at TT, +4.5 ps at FF and +14.1 ps at SS, for 268 added
+cells; the top's rows are 83% filled. The partitions and their GDS were not laid out again. The round
+lines' count of wires routed again (0) counts only wires that the stage's own script takes off; the buffer
+removal and the repairs took off the wires of 165, 1, 132, 19 and 16 nets (the router's warnings), which the
+detailed route of each round wired again with no violation left. The clean builds of the release runs at
+a1fc5b9 and 141102f repeated these figures exactly (``runs/release-2.0.rst``).
+
+Sign-off of this top with the two pending rows still listed passed every check but ``slack``, which failed
+only because the rows no longer had a miss under them, and they were removed (commit a1fc5b9). The
+grade's sign-off and own checks on these layouts are those of the release run (``runs/release-2.0.rst``).
+
 Releases 1.0 and 1.1
 --------------------
 
@@ -210,7 +238,7 @@ Release 1.x's sign-off was not run again at that commit; its figures in ``runs/s
 Not done
 --------
 
-Release 2.0's clean run, and sign-off of the partitions on their final GDS files, were not made. The
-offset is a planned figure from run grade-7's top, and the top laid out again around the new ingest can
-move it by a few ps; the flat run judges the result. The layout flow's two-corner sessions and sign-off still
-time the ports differently, and the ECO rounds close the gap only where a round finds a miss.
+Both items listed here before are now done: release 2.0's clean run (``runs/release-2.0.rst``) signed off
+the three levels on the GDS files of that build. The top's output ports at SS, TT and FF are closed by the
+layout stage of run grade-16, whose margins the sign-off run reads about 2 to 5 ps better than the stage's
+own session.

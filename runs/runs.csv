@@ -66,3 +66,6 @@ result-01,pewter_ttc,synth,,,,,,3343.4,result-01.rst,1.2 GHz grade result stage 
 flat-virtual-01,pewter_ttc,flat,30.9,0,4.6,,,,flat-virtual-01.rst,releases 1.0 and 1.1 flat port timing against virtual neighbours clocks (no reconvergence credit) on a clean build of 8a33181: both func SS +30.9/+10.4 FF +218.2/+4.6 (credited 1.0 +20.6/+10.2 and 1.1 +28.1/+10.2 hold); no port fails
 grade-14,pewter_ttc,signoff,-0.7,-0.7,,0,0,,grade-01.rst,1.2 GHz grade top at 0f3ecd3: sign-off passed every check it reached but slack (output setup SS res_tdata[33]); stopped early
 grade-15,pewter_ttc,signoff,-15.8,-217.6,-3.4,0,0,,grade-01.rst,1.2 GHz grade top at 34dbd1a: SIGNOFF FAIL on slack (output hold TT -3.4 ps res_tdata[51]) and levels (partition GDS rewritten); flat func SS -15.8/+6.2 FF +146.4/+6.2; lane and ingest SIGNOFF PASS; 1.x netlists and DEFs equal to 8a33181
+grade-16,pewter_ttc,eco,19.1,0,0.9,0,0,5473.3,grade-01.rst,1.2 GHz grade top at ce8d37b: stage eco_scenes times SS TT FF each in a mode of its own; 240 hold buffers out and 268 cells in over 2 routed rounds; ports in the session setup -3.5 to +19.1 and hold -7.0 to +0.9 ps (sign-off +24.1/+3.2)
+build-04,all,signoff,24.1,0,3.2,0,0,5473.3,release-2.0.rst,make -j3 signoff --release from an empty build at a1fc5b9 (106 min): SIGNOFF PASS for seven configurations; pewter_ttc_1200 FAIL on faults (ring fault read stale grade sources) and record (grade-15 figures); grade own checks and hand-off not run (signoff-levels read $level_1200); fixed in e06aef4 d6dbffa baacd71 7efa522
+release-2.0,all,signoff,24.1,0,3.2,0,0,5473.3,release-2.0.rst,make -j3 signoff --release from an empty build at 141102f (115.7 min): SIGNOFF PASS for all eight configurations (1.0 lane ingest top; 1.1 ingest_eco top_eco; 2.0 lane_1200 ingest_1200 top_1200); own checks of the three releases pass; grade flat func SS +9.4/+7.9 FF +157.3/+7.1; insertion 576.0 skew 91.9; both hand-offs equal; 1.x netlists and DEFs equal to 8a33181
