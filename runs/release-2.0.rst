@@ -177,5 +177,6 @@ hand-off stopped on a constraints path joined twice (7efa522), and then passed.
 Not done
 --------
 
-``make handoff-1.0`` was not run. CI was measured on an idle machine at 141102f after this run (see the
-README); the 3,446 s above was beside the release run.
+``make handoff-1.0`` was not run. The 3,446 s of CI above were taken beside the release run; on the idle
+machine after it, ``.ci/run`` on a fresh clone of 141102f with an empty HOME passed in 849 s (2026-12-24
+19:29:34 to 19:43:43 UTC).
