@@ -1,5 +1,5 @@
 # synthesis and the early sign-off run of every level; EARLY_INPUT_<level> can name a placed DEF instead. In the
-# 1.2 GHz grade's make (GRADE=1200) the same targets run on the grade's levels and configurations.
+# 1.2 GHz grade's makes (GRADE=1200, GRADE=1200_lp) the same targets run on the grade's levels and configurations.
 SYNTH_BUILD ?= build
 PNR_BUILD ?= build
 EARLY_LEVELS := pewter_lane pewter_ingest pewter_ttc
@@ -15,15 +15,15 @@ early-pewter_ingest_eco: build/eco/pewter_ingest/1_synth.v
 $(addprefix early-,$(EARLY_LEVELS)): early-%: $(SYNTH_BUILD)/%/synth_report.txt
 	signoff run signoff/$*$(GRADE_SUFFIX).toml --early $(EARLY_INPUT_$*) --out build/signoff-early/$*$(GRADE_SUFFIX)
 
-# The landing check. Release 2.0, the 1.2 GHz grade: its lane through global placement with the floorplan
-# check, the placed lane proved equal to the synthesis of the grade's RTL, the early run of the grade's three
-# levels, the lane on its placed layout, and the function checks of its engine (lock, design, bench, coverage,
-# mutants). Of release 1.x it keeps release 1.1's function checks (lock, design, bench), the ring latency run
-# and the unit benches of the ingest and the result stage.
+# The landing check. Release 2.1, the 1.2 GHz grade with its power recovered: its lane through global placement
+# with the floorplan check, the placed lane proved equal to the synthesis of its RTL, the early run of its three
+# levels, the lane on its placed layout, the function checks of its engine (lock, design, bench, coverage,
+# mutants) and the lockstep bench against release 2.0. Of the earlier releases it keeps release 1.1's function
+# checks (lock, design, bench), the ring latency run and the unit benches of the ingest and the result stage.
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-eco-function ci-placed-equiv ci-early-grade
-ci: ci-grade-1200 ci-eco-function ring-latency ingest-test result-compare
+ci: ci-power-1200 lockstep ci-eco-function ring-latency ingest-test result-compare
 
 ci-early-grade: $(addprefix early-,$(EARLY_LEVELS))
 

@@ -15,12 +15,14 @@ handoff_views = $(or $(PYTHON_EXE),python3) scripts/handoff_views.py $(1) --hand
 # The views are taken from the signed-off layouts and their sign-off runs, and nothing is rebuilt. Within
 # make signoff they wait for the project's own checks, whose flat run they are compared with. The flat run
 # from the hand-off folder fails on a negative slack like any flat run, so its figures are judged, not its status.
-# make handoff writes release 1.1's views, the engine with the ECO'd ingest (mk/flow_eco.mk), and release
-# 2.0's, the 1.2 GHz grade (mk/grade.mk), and make handoff-1.0 release 1.0's, into folders of their own.
+# make handoff writes release 1.1's views, the engine with the ECO'd ingest (mk/flow_eco.mk), release 2.0's,
+# the 1.2 GHz grade (mk/grade.mk), and release 2.1's (mk/power.mk), and make handoff-1.0 release 1.0's, into
+# folders of their own.
 .PHONY: handoff handoff-1.0 handoff-views handoff-timing
-handoff: $(if $(filter signoff,$(MAKECMDGOALS)),own-checks eco-own-checks signoff-grade-1200)
+handoff: $(if $(filter signoff,$(MAKECMDGOALS)),own-checks eco-own-checks signoff-grade-1200 signoff-power-1200)
 	$(MAKE) handoff-views HANDOFF_LAYOUT=$(ECO_BUILD) $(ECO_FLAT)
 	$(MAKE) handoff-grade-1200
+	$(MAKE) handoff-power-1200
 
 handoff-1.0: $(if $(filter signoff,$(MAKECMDGOALS)),own-checks)
 	$(MAKE) handoff-views HANDOFF=build/handoff-1.0 HANDOFF_WORK=build/handoff-1.0-checks

@@ -1,6 +1,7 @@
 # Every level from a clean checkout to GDS and its sign-off, release 1.0's three levels, release 1.1's ECO'd
-# ingest and engine (mk/flow_eco.mk) and release 2.0's three levels at 1.2 GHz (mk/grade.mk), the project's
-# own checks of the targets that sign-off does not measure, and the hand-off views (mk/handoff.mk).
+# ingest and engine (mk/flow_eco.mk), release 2.0's three levels at 1.2 GHz (mk/grade.mk) and release 2.1's
+# (mk/power.mk), the project's own checks of the targets that sign-off does not measure, and the hand-off views
+# (mk/handoff.mk).
 SIGNOFF_LEVELS := pewter_lane pewter_ingest pewter_ttc
 # Options of every sign-off run: SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and
 # --release applies the release bars. The top is run on 4 cores, within the machine's memory.
@@ -8,8 +9,13 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS_pewter_ttc := -j 4
 SIGNOFF_STATUS := build/signoff-status
 
+# An engine's run takes most of the machine's memory, so no two of them run at once, whichever make starts them.
+SIGNOFF_ENGINE_LOCK = flock $(SIGNOFF_STATUS)/engine.lock
+SIGNOFF_LOCK_pewter_ttc = $(SIGNOFF_ENGINE_LOCK)
+SIGNOFF_LOCK_pewter_ttc_eco = $(SIGNOFF_ENGINE_LOCK)
+
 .PHONY: signoff signoff-levels own-checks vt-share $(addprefix signoff-,$(SIGNOFF_LEVELS) $(ECO_LEVELS))
-signoff: own-checks eco-own-checks handoff signoff-grade-1200 flat-virtual-release
+signoff: own-checks eco-own-checks handoff handoff-1.0 signoff-grade-1200 signoff-power-1200 flat-virtual-release
 
 # release 1.x's flat port timing without the reconvergence credit (mk/flow_top.mk)
 .PHONY: flat-virtual-release
@@ -24,7 +30,7 @@ signoff-pewter_ingest: pnr-pewter_ingest
 signoff-pewter_ttc: pnr-pewter_ttc signoff-pewter_lane signoff-pewter_ingest
 $(addprefix signoff-,$(SIGNOFF_LEVELS) $(ECO_LEVELS)): signoff-%:
 	@mkdir -p $(SIGNOFF_STATUS)
-	status=0; signoff run signoff/$*$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_$*) || status=1; \
+	status=0; $(SIGNOFF_LOCK_$*) signoff run signoff/$*$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS) $(SIGNOFF_JOBS_$*) || status=1; \
 	  echo $$status > $(SIGNOFF_STATUS)/$*$(GRADE_SUFFIX)
 
 signoff-levels: $(addprefix signoff-,$(SIGNOFF_LEVELS))

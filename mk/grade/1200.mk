@@ -2,8 +2,9 @@
 # their names, and every result goes into build/1200: synthesis of the grade's sources (mk/grade.mk), the
 # grade's constraints in constraints/1200 and its stage hooks and settings in flow/1200, on top of the
 # levels' own floorplans and settings, which it shares with release 1.x.
-GRADE_BUILD := build/1200
-GRADE_SUFFIX := _1200
+GRADE_BUILD ?= build/1200
+GRADE_SUFFIX ?= _1200
+GRADE_HOOKS ?= flow/1200
 
 SYNTH_BUILD := $(GRADE_BUILD)
 SYNTH_RTL_DIR := $(GRADE_BUILD)/src/rtl
@@ -12,10 +13,10 @@ SYNTH_SOURCE_DONE := $(GRADE_BUILD)/src.done
 SYNTH_LIMITS_SUFFIX := $(GRADE_SUFFIX)
 
 PNR_BUILD := $(GRADE_BUILD)
-PNR_HOOKS := $(CURDIR)/flow/1200
+PNR_HOOKS := $(CURDIR)/$(GRADE_HOOKS)
 PNR_NEIGHBOURS := constraints/1200/neighbours.tcl
-PNR_HASH_EXTRA := $(addprefix flow/1200/,place.tcl cts.tcl route.tcl eco.tcl finish.tcl spares.tcl)
-$(foreach level,pewter_lane pewter_ingest pewter_ttc,$(eval PNR_HASH_EXTRA_$(level) := flow/1200/$(level).tcl))
+PNR_HASH_EXTRA := $(addprefix flow/1200/,place.tcl cts.tcl route.tcl eco.tcl finish.tcl spares.tcl) $(GRADE_HASH_EXTRA)
+$(foreach level,pewter_lane pewter_ingest pewter_ttc,$(eval PNR_HASH_EXTRA_$(level) := flow/1200/$(level).tcl $(GRADE_HASH_EXTRA_$(level))))
 
 # Each level keeps release 1.1's pins, taken from that release's routed layout of the level.
 GRADE_LEVELS := pewter_lane pewter_ingest pewter_ttc
