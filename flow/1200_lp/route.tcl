@@ -1,6 +1,10 @@
 # Release 2.0's route hook less its spare flop step, since the spare flops join the tree before it is built.
 set grade_dir [file join [file dirname [info script]] .. 1200]
 uplevel #0 [list source [file join $grade_dir $::level.tcl]]
+set release_settings [file join [file dirname [info script]] $::level.tcl]
+if {[file exists $release_settings]} {
+  uplevel #0 [list source $release_settings]
+}
 
 # the grade's routing reserve, where its settings change the level's
 foreach {layer adjustment} $::route_adjustments {
@@ -14,13 +18,13 @@ foreach {layer adjustment} $::route_adjustments {
 # select copies, which spread the result outputs' arrivals over their whole window at SS, so their gates'
 # clocks are delayed too. Each pin gets whole buffer stages until its slow-corner arrival has moved by the
 # level's figure, and repair below sees the delays in place.
-proc latest_core_arrival {pin} {
+proc latest_core_arrival {pin {clock core_clk}} {
   lassign [sta::Pin_vertices $pin] vertex
   set latest ""
   set iterator [$vertex path_iterator rise max]
   while {[$iterator has_next]} {
     set path [$iterator next]
-    if {[regexp {\^max core_clk \^ \(clock prop\)} [$path tag]]} {
+    if {[regexp "\\^max $clock \\^ \\(clock prop\\)" [$path tag]]} {
       set arrival [expr {[$path arrival] * 1e12}]
       if {$latest eq "" || $arrival > $latest} {
         set latest $arrival
@@ -29,17 +33,17 @@ proc latest_core_arrival {pin} {
   }
   $iterator finish
   if {$latest eq ""} {
-    error "route: no core_clk arrival at [get_full_name $pin]"
+    error "route: no $clock arrival at [get_full_name $pin]"
   }
   return $latest
 }
 
-proc delay_clock_pin {inst delay cell prefix} {
+proc delay_clock_pin {inst delay cell prefix {pin_name CLK} {clock core_clk}} {
   set block [ord::get_db_block]
-  set clock_pin [get_pins "[$inst getName]/CLK"]
-  set before [latest_core_arrival $clock_pin]
+  set clock_pin [get_pins "[$inst getName]/$pin_name"]
+  set before [latest_core_arrival $clock_pin $clock]
   set arrival $before
-  lassign [$inst getLocation] x y
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
   set dbu [$block getDefUnits]
   set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   set stages 0
@@ -47,10 +51,10 @@ proc delay_clock_pin {inst delay cell prefix} {
     insert_buffer -buffer_cell $cell -load_pins $clock_pin -location $location \
       -buffer_name ${prefix}_delay_$stages -net_name ${prefix}_$stages
     estimate_parasitics -placement
-    set arrival [latest_core_arrival $clock_pin]
+    set arrival [latest_core_arrival $clock_pin $clock]
     incr stages
   }
-  puts [format "route: %d stages delay %s's clock from %.1f to %.1f ps" $stages [$inst getName] $before $arrival]
+  puts [format "route: %d stages delay %s/%s from %.1f to %.1f ps" $stages [$inst getName] $pin_name $before $arrival]
 }
 
 if {[info exists ::clock_pin_delays]} {
@@ -69,6 +73,21 @@ if {[info exists ::clock_pin_delays]} {
     if {!$found} {
       error "route: no instance for clock delay $pattern"
     }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# partition clock pins delayed behind the tree
+if {[info exists ::partition_clock_delays]} {
+  set block [ord::get_db_block]
+  foreach item $::partition_clock_delays {
+    lassign $item name pin_name clock delay
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "route: no partition $name for a clock delay"
+    }
+    delay_clock_pin $inst $delay $::clock_delay_cell [regsub -all {[^A-Za-z0-9_]+} ${name}_$pin_name _] $pin_name $clock
   }
   detailed_placement
   estimate_parasitics -placement

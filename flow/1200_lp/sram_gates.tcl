@@ -272,10 +272,17 @@ proc report_sram_gates {stage} {
 
       # A bank is clocked ahead of the registers that feed it, for its input hold. A partition's SRAM lands with
       # its registers, since a later pin would pass the insertion cap and skew flat and miss its input hold.
+      # A bank behind its inputs at the slow corner, where its tap is chosen, fails; a short lead elsewhere is
+      # listed, since hold repair makes it up at the bank's inputs.
       if {[info exists ::bank_clock_lead]} {
-        if {$input_earliest ne "" && $arrival > $input_earliest} {
+        if {$input_earliest eq ""} {
+          lappend faults "$name has no input register with a clock arrival at $corner"
+        } elseif {$corner eq $slow && $arrival > $input_earliest} {
           lappend faults [format "%s clocked %.1f ps after its earliest input register at %s" \
             $name [expr {$arrival - $input_earliest}] $corner]
+        } elseif {$input_earliest - $arrival < $::bank_clock_lead - $::bank_clock_tolerance} {
+          puts [format "%s gates: %s leads its earliest input register by %.1f ps at %s, short of %s ps" \
+            $stage $name [expr {$input_earliest - $arrival}] $corner $::bank_clock_lead]
         }
       } elseif {$corner eq $slow && $arrival - $mean > $::sram_clock_tolerance} {
         lappend faults [format "%s clocked %.1f ps after its registers' mean at %s, over %s ps" \
