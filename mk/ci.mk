@@ -18,12 +18,13 @@ $(addprefix early-,$(EARLY_LEVELS)): early-%: $(SYNTH_BUILD)/%/synth_report.txt
 # The landing check. Release 2.1, the 1.2 GHz grade with its power recovered: its lane through global placement
 # with the floorplan check, the placed lane proved equal to the synthesis of its RTL, the early run of its three
 # levels, the lane on its placed layout, the function checks of its engine (lock, design, bench, coverage,
-# mutants) and the lockstep bench against release 2.0. Of the earlier releases it keeps release 1.1's function
-# checks (lock, design, bench), the ring latency run and the unit benches of the ingest and the result stage.
+# mutants), the lockstep bench against release 2.0 and the SRAM edge count. Of the earlier releases it keeps
+# release 1.1's function checks (lock, design, bench), the ring latency run and the unit benches of the ingest
+# and the result stage.
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-eco-function ci-placed-equiv ci-early-grade
-ci: ci-power-1200 lockstep ci-eco-function ring-latency ingest-test result-compare
+ci: ci-power-1200 lockstep sram-x-bench ci-eco-function ring-latency ingest-test result-compare
 
 ci-early-grade: $(addprefix early-,$(EARLY_LEVELS))
 

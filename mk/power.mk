@@ -69,11 +69,12 @@ power-1200-bench: $(POWER_1200)/src.done
 	done
 
 # Sign-off of release 2.1: its three levels and its own checks in its own make, release 2.0's bench on its
-# sources and the lockstep bench against release 2.0 (mk/lockstep.mk).
+# sources, the lockstep bench against release 2.0 (mk/lockstep.mk) and the count of SRAM edges without
+# select (mk/sram_x.mk).
 .PHONY: signoff-power-1200 handoff-power-1200 handoff-power measure-power-1200
 signoff-power-1200: power-1200-release $(GRADE_1200_RELEASE) $(POWER_1200)/src.done
 	status=0; $(POWER_1200_MAKE) -k own-checks || status=1; \
-	  $(MAKE) -k power-1200-bench lockstep || status=1; exit $$status
+	  $(MAKE) -k power-1200-bench lockstep sram-x-bench || status=1; exit $$status
 
 handoff-power-1200: $(GRADE_1200_RELEASE) $(POWER_1200)/src.done
 	$(POWER_1200_MAKE) handoff-power

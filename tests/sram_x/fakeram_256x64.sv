@@ -1,0 +1,36 @@
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0] addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [0:255];
+  int unsigned deselected_edges = 0;
+  int unsigned unknown_edges = 0;
+
+  // read before write; an edge without a known select leaves the output unknown, as a macro
+  // that is clocked while deselected would
+  always_ff @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      rd_out <= memory[addr_in];
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+    end else begin
+      rd_out <= 'x;
+      if (ce_in === 1'b0) begin
+        deselected_edges <= deselected_edges + 1;
+      end else begin
+        unknown_edges <= unknown_edges + 1;
+      end
+    end
+  end
+
+  final begin
+    $display("SRAM EDGES fakeram_256x64 %m deselected=%0d unknown=%0d", deselected_edges, unknown_edges);
+  end
+
+endmodule
