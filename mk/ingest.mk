@@ -17,17 +17,25 @@ INGEST_FILES := $(KIT_CELL_MODELS) \
                 tests/ingest/ingest_lanes.sv \
                 tests/ingest/ingest_tb.sv
 
+# the job bus between jobs, at the ingest's ports alone, so that sign-off can also run it on the mutated ingest
+INGEST_JOB_FILES := $(filter-out tests/ingest/ingest_lanes.sv tests/ingest/ingest_tb.sv,$(INGEST_FILES)) \
+                    tests/ingest/ingest_job_tb.sv
+
 .PHONY: ingest-test ingest-lint
 ingest-lint:
 	mkdir -p $(INGEST_BUILD)
 	printf '%s\n' $(INGEST_FILES) > $(INGEST_BUILD)/files.f
+	printf '%s\n' $(INGEST_JOB_FILES) > $(INGEST_BUILD)/job.f
 	$(call lint,$(INGEST_BUILD)/files.f,ingest_tb)
+	$(call lint,$(INGEST_BUILD)/job.f,ingest_job_tb)
 
 ingest-test: ingest-lint
 	set -o pipefail; for test in $(INGEST_TESTS); do \
 	  $(call simulate,$(INGEST_BUILD)/files.f,ingest_tb,$(INGEST_SEED),+test=$$test) 2>&1 | tee $(INGEST_BUILD)/$$test.log || exit 1; \
 	  grep -q "^PASS ingest_tb $$test" $(INGEST_BUILD)/$$test.log || exit 1; \
 	done
+	set -o pipefail; $(call simulate,$(INGEST_BUILD)/job.f,ingest_job_tb,$(INGEST_SEED),) 2>&1 | tee $(INGEST_BUILD)/job.log
+	tail -n 1 $(INGEST_BUILD)/job.log | grep -q '^BENCH PASS'
 
 # The WINDOW write at a window start, on rtl/ and on release 1.1's RTL, and on a copy of release
 # 1.1's RTL whose window setting reaches the sequencer a cycle late, which must fail at the write

@@ -90,6 +90,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chain is stitched by location after the first global placement"
 
+# the job bus between jobs, which the lanes read only on a beat
+[[extra_bench]]
+top = "ingest_job_tb"
+files = ["tests/ingest/ingest_job_tb.sv"]
+plusargs = ["+seed=1"]
+
 # release 2.1 drops into release 2.0's slot
 [frozen]
 start = "build/1200/pewter_ingest/final/final.def"
