@@ -27,6 +27,20 @@ pewter_ingest_1200,setup_slack_ns,0.036809
 pewter_ingest_1200,synth_cells,8447
 pewter_ingest_1200,timed_endpoints,15422
 pewter_ingest_1200,wire_length_um,58074.9
+pewter_ingest_1200_lp,bench_allmatch_frame_cycles,1116
+pewter_ingest_1200_lp,bench_frame_cycles,1122
+pewter_ingest_1200_lp,cell_area_um2,1854.9
+pewter_ingest_1200_lp,core_area_um2,2924.16
+pewter_ingest_1200_lp,die_area_um2,3064.42
+pewter_ingest_1200_lp,excepted_endpoints,0
+pewter_ingest_1200_lp,exceptions,1
+pewter_ingest_1200_lp,hold_slack_ns,0.006357
+pewter_ingest_1200_lp,period_ns,0.833
+pewter_ingest_1200_lp,power_mw,6.82626
+pewter_ingest_1200_lp,setup_slack_ns,0.048162
+pewter_ingest_1200_lp,synth_cells,8289
+pewter_ingest_1200_lp,timed_endpoints,15470
+pewter_ingest_1200_lp,wire_length_um,57104.1
 pewter_ingest_eco,bench_allmatch_frame_cycles,1116
 pewter_ingest_eco,bench_frame_cycles,1122
 pewter_ingest_eco,cell_area_um2,1813.21
@@ -69,6 +83,20 @@ pewter_lane_1200,setup_slack_ns,0.033518
 pewter_lane_1200,synth_cells,19912
 pewter_lane_1200,timed_endpoints,34449
 pewter_lane_1200,wire_length_um,175759
+pewter_lane_1200_lp,bench_allmatch_frame_cycles,1116
+pewter_lane_1200_lp,bench_frame_cycles,1122
+pewter_lane_1200_lp,cell_area_um2,4357.31
+pewter_lane_1200_lp,core_area_um2,7798.43
+pewter_lane_1200_lp,die_area_um2,7992.87
+pewter_lane_1200_lp,excepted_endpoints,0
+pewter_lane_1200_lp,exceptions,1
+pewter_lane_1200_lp,hold_slack_ns,0.011498
+pewter_lane_1200_lp,period_ns,0.833
+pewter_lane_1200_lp,power_mw,15.3759
+pewter_lane_1200_lp,setup_slack_ns,0.032972
+pewter_lane_1200_lp,synth_cells,19464
+pewter_lane_1200_lp,timed_endpoints,34488
+pewter_lane_1200_lp,wire_length_um,176814
 pewter_ttc,bench_allmatch_frame_cycles,1116
 pewter_ttc,bench_frame_cycles,1122
 pewter_ttc,cell_area_um2,5346.68
@@ -99,6 +127,21 @@ pewter_ttc_1200,setup_slack_ns,0.024106
 pewter_ttc_1200,synth_cells,19100
 pewter_ttc_1200,timed_endpoints,39086
 pewter_ttc_1200,wire_length_um,417187
+pewter_ttc_1200_lp,bench_allmatch_frame_cycles,1116
+pewter_ttc_1200_lp,bench_frame_cycles,1122
+pewter_ttc_1200_lp,cell_area_um2,5372.86
+pewter_ttc_1200_lp,core_area_um2,62689.8
+pewter_ttc_1200_lp,die_area_um2,63805.1
+pewter_ttc_1200_lp,excepted_endpoints,8
+pewter_ttc_1200_lp,exceptions,7
+pewter_ttc_1200_lp,hold_slack_ns,0.00478
+pewter_ttc_1200_lp,max_delays_ns,0.833
+pewter_ttc_1200_lp,period_ns,0.833
+pewter_ttc_1200_lp,power_mw,183.624
+pewter_ttc_1200_lp,setup_slack_ns,0.020913
+pewter_ttc_1200_lp,synth_cells,19115
+pewter_ttc_1200_lp,timed_endpoints,39134
+pewter_ttc_1200_lp,wire_length_um,421482
 pewter_ttc_eco,bench_allmatch_frame_cycles,1116
 pewter_ttc_eco,bench_frame_cycles,1122
 pewter_ttc_eco,cell_area_um2,5346.68
