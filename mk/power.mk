@@ -89,3 +89,9 @@ measure-power-1200: $(POWER_1200)/src.done
 .PHONY: ci-power-1200
 ci-power-1200: $(GRADE_1200_RELEASE) $(POWER_1200)/src.done
 	$(POWER_1200_MAKE) -k check-floorplan-pewter_lane ci-placed-equiv ci-early-grade ci-function
+
+# the README's picture of release 2.1's engine, written from its routed layout
+.PHONY: power-1200-picture
+power-1200-picture: $(POWER_1200)/pewter_ttc/stamps/finish.done
+	LEVEL=pewter_ttc RESULTS=$(POWER_1200)/pewter_ttc QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.42 \
+	  PICTURE=runs/release-2.1.png openroad -no_splash -exit flow/picture.tcl > $(POWER_1200)/pewter_ttc/logs/readme_picture.log 2>&1
