@@ -520,3 +520,205 @@ top-level bench with the model in place (S6 to S12).
        extracted each round (run grade-16).
      - sign-off of ``pewter_ttc_1200`` at SS, TT and FF; the grade's flat
        timing
+
+Power recovery at 1.2 GHz
+-------------------------
+
+The power recovery plan of release 2.1 was worked through by reading only,
+against the requirements, the plan, release 2.0's RTL, clock stages and
+sign-off figures, and the kit's SRAM view and model, with ordinary operation,
+mode changes and the goals as the failures to hunt (P1 to P6). The enables
+themselves were found sound: each gate opens in the cycle of its macro's
+select, the sweeps and clears hold the select high, ``scan_en`` opens every
+gate, and the ring keeps 7 cycles for every bank. The plan was corrected where
+a fix is given. The results are those of runs power-01 and power-02
+(``runs/power-01.rst``) and of release 2.1's benches on its sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 22 16 23
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - P1
+     - Release 2.0's bank clock stage disconnects each bank's clock buffer
+       and feeds it from the ungated tree net that clocks the bank 40 ps
+       ahead of its input registers. With the gate in the wrapper that buffer
+       sits behind the gate, so the stage cut all 16 gates out: every bank
+       clocked in every cycle (16 x 3.23 = 51.7 mW), the engine at about
+       247.4 - 15.8 - 4.55 = 227 mW with both partitions at their goals,
+       against 196 mW, and the RTL lockstep bench still passing.
+     - serious
+     - The stage taps the gate's clock input, from a net about 130 ps ahead
+       of the bank's earliest input register at SS (the 40 ps lead, about
+       43 ps of gate and 48 ps of buffer), so that the bank keeps its lead.
+     - the gate report of every top layout run, which fails on a gate that
+       drives nothing or a bank clocked around its gate; the
+       ``macro_power_mw`` and ``power_mw`` goals of ``pewter_ttc_1200_lp``
+     - Each bank's clock pin sees 35.9 to 36.0% of the edges, its select's
+       duty, and the ring's SRAMs fell from 53.91 to 20.82 mW in the kit's
+       view. After repair the banks lead their earliest input register by
+       11 to 50 ps at SS and by -2.7 to about 30 ps at FF, and sign-off hold
+       passes. The engine takes 190.49 mW in run power-02, against its goal
+       of 196 mW.
+   * - P2
+     - In the partitions the tree builder takes a gate as a sink like a
+       register clock pin, and the buffer behind it adds a stage, so each
+       SRAM pin lands about 91 ps after its registers at SS (about 40 ps at
+       FF). A band SRAM pin reaches about 611 ps against the 595 ps cap, the
+       skew about 127 ps against 100 ps, and SRAM input hold at FF falls from
+       +26.8 and +18.8 ps to about -13 and -21 ps. The level's SRAM delay
+       stage only adds delay to early pins.
+     - serious
+     - Each partition gate is taken off the tree before it is built and fed
+       afterwards from a tree net about 90 ps ahead of its registers' mean
+       arrival, with a ``BUFx12f`` behind the gate at the macro's pin. The
+       stage stops with an error on an SRAM pin that lands late, at the tree
+       stage and at finish.
+     - the gate report of each partition layout; flat insertion and skew
+       (``make clock-insertion``); hold at FF on the SRAM inputs in each
+       level's sign-off and the flat run
+     - SRAM pins at SS at finish: lane 218.8 and 229.1 ps against a register
+       mean of 232.1 ps, ingest 183.5 and 178.6 ps against 177.9 ps. Sign-off
+       hold passes (lane +11.5, ingest +6.4 ps). Flat insertion and skew
+       failed in run power-01 (598.0 and 117.3 ps) on the ingest's clock pin
+       delay at the top, not on an SRAM pin, and pass in run power-02 (573.0
+       and 92.8 ps).
+   * - P3
+     - Goals on ``power_mw`` alone, at about 80% of the SRAM saving, were
+       met by the gates alone with 0.77 mW to spare in a lane, 0.87 mW in
+       the ingest and 10.6 mW at the top, so the engine's own logic (40.0 mW)
+       could grow by a quarter and still pass. The whole saving is also a
+       charge of the kit's view on top of the fixed allowance.
+     - serious
+     - Goals on ``macro_power_mw`` (the gates) and ``sequential_power_mw``
+       (the register gating) besides ``power_mw``, from release 2.0's own
+       figures, and the plan calls the SRAM saving an estimate.
+     - sign-off ``goals`` of the three ``_lp`` configurations
+     - ``goals`` passes at every level: lane 15.376, 9.659 and 2.586 mW,
+       ingest 6.826, 4.627 and 1.251 mW, top 190.49 mW (run power-02). Combinational power
+       moved by +0.02, -0.02 and -0.13 mW.
+   * - P4
+     - The plan took 3.37 mW per SRAM as the saving, which holds the view's
+       128.9 uW of leakage. A gated macro keeps its leakage, so goals from
+       that figure would have asked about 1.3 mW of the ring, 0.15 mW of a
+       lane and 0.17 mW of the ingest that no gate can give.
+     - serious
+     - 3.23 mW per SRAM (two edges of 1.345 pJ at 1.2 GHz), times the share
+       of cycles without a select: 33.1 mW in the ring, 3.86 mW a lane and
+       4.36 mW in the ingest.
+     - the goals' derivation in the plan; ``scripts/power_split.py`` on runs
+       release-2.0 and power-01
+     - The SRAM figures fell by 3.86 mW in a lane, 4.36 mW in the ingest and
+       33.09 mW in the ring, against 3.86, 4.36 and 33.10 mW estimated.
+   * - P5
+     - The frame-sum select passes a 21-bit pixel compare, and the gate is
+       clocked about 90 ps before the macro, so an enable taken from the
+       select would have about 100 ps less than ``ce_in`` has in release 2.0.
+     - minor
+     - The gate takes a registered superset of the select, and ``ce_in``
+       keeps the exact select. The ingest's macro goal credits 90% of the
+       saving to allow for the extra edges.
+     - the gates' enable setup at SS in the gate report and the sign-off of
+       ``pewter_ingest_1200_lp``; ``make sram-x-bench``
+     - Enable setup +84.9 to +87.8 ps at SS. The superset adds no edge in the
+       workload and allmatch runs, and 14 and 87 in the csr and core reset
+       runs, on issue cycles without a read. The ingest's macro figure is
+       4.627 mW against 5.1 mW.
+   * - P6
+     - Release 2.0's and 2.1's engines have the same module names, so one
+       simulation cannot hold both, and with the project's SRAM models the
+       gates change nothing at RTL.
+     - minor
+     - One set of modules is renamed in the lockstep bench. The gates' effect
+       is shown by the layout (fanout, clock pin arrival,
+       ``macro_power_mw``) and by a count of unselected edges, which
+       replaces the planned gate-level simulation with the kit's SRAM model:
+       no read path takes a macro's output after an unselected edge, so that
+       simulation could not tell gated from ungated macros. The test models
+       in ``tests/sram_x`` make the output unknown on an unselected edge and
+       count such edges.
+     - ``make lockstep``, seen to fail on
+       ``tests/faults/lag_gate_late.patch`` (the sign-off fault
+       ``lane_lag_gate_late``); ``make sram-x-bench``
+     - ``make lockstep`` passes 4 seeds and fails on the fault. Release 2.1's
+       macros see no unselected edge in the workload and allmatch runs, and
+       release 2.0's see them at all 26 macros (600,652 in the workload).
+
+The clock stages changed for the gates (``flow/cts_gated.tcl`` and
+``flow/1200_lp/``) were read once more, against P1, P2 and P5 and the release
+2.0 stages that they replace, in a reading independent of their writing. The
+reading took place after the partitions' first layouts and during the top's
+first, so it came after the first full layout rather than before it. It gave
+16 findings, 7 risks and 9 remarks, and no error. Each finding proposed a
+change to the stages, listed below with what was done. The test-enable check
+of finding 5 first failed on a false alarm through a pair of inverters, and
+was mended to trace through buffers and inverter pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - No.
+     - Change proposed
+     - Result
+   * - 1
+     - a check that each bank leads its earliest input register, and a
+       listing of short leads
+     - Partly done. The stage fails on a bank behind its inputs at SS and
+       lists the leads short of 40 ps. The lead at FF is finding 3.
+   * - 2
+     - the gate's delay measured again after legalizing
+     - Not done.
+   * - 3
+     - the bank's lead enforced at FF
+     - Not done. Hold repair makes up the shortfall (a bank 2.7 ps behind
+       its inputs at FF in run power-01), and sign-off hold passes.
+   * - 4
+     - the tap's distance taken by bounding box
+     - Not done.
+   * - 5
+     - checks that fail the stage instead of printing
+     - Done: an untimed or negative enable, a test enable not on ``scan_en``
+       (traced through buffers and inverter pairs), a late partition SRAM pin
+       at the tree stage and at finish, and a bank behind its inputs at SS.
+   * - 6
+     - the spare flops in the late-register move
+     - Not done.
+   * - 7
+     - the spare flops' arrivals reported
+     - Not done.
+   * - 8
+     - early SRAM pins flagged
+     - Not done. One of the lane's SRAM pins lies 13.3 ps ahead of its
+       registers' mean in run power-01, because a delay stage is coarser
+       than the 10 ps tolerance.
+   * - 9
+     - the gate checks run before the database is saved
+     - Done.
+   * - 10
+     - plain extraction in the finish stage, instead of an option that only
+       the layout tool has
+     - Done.
+   * - 11
+     - the phase register taken out of the registers' mean
+     - Not done.
+   * - 12
+     - ``flow/1200/eco_scenes.tcl`` in release 2.1's stage hash
+     - Not done.
+   * - 13
+     - the level chosen otherwise than by a file's presence
+     - Not done.
+   * - 14
+     - the gates found otherwise than by a sweep by name
+     - Not done.
+   * - 15
+     - each gate's clock source traced to ``core_clk``
+     - Not done.
+   * - 16
+     - a message when no leaf is found
+     - Not done.

@@ -241,3 +241,23 @@ Release         Clock       Worst frame      Frames/s         Window-end frame
 Against the target of 480,000 frames/s, the grade leaves 21% of margin at
 its worst frame; the budget of 2,200 cycles gives 545,455 frames/s at
 1.2 GHz.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 gates the SRAM clocks and some register groups and changes no
+cycle behaviour. ``make measure-power-1200`` runs ``make measure`` in release
+2.1's make on its sources at ``+period_ns=0.833``. It was run in the work tree
+at commit ee4623f, whose release 2.1 RTL is that of d23b0d4, and gave every
+frame-cycle and latency figure on this page unchanged:
+
+==============  ==========  ===============  ===============  ==========================
+Release         Clock       Worst frame      Frames/s         Window-end frame
+==============  ==========  ===============  ===============  ==========================
+2.1 (power)     1.2 GHz     2,064 cycles     581,395          3,526 cycles (340,329/s)
+==============  ==========  ===============  ===============  ==========================
+
+Bank read latency is 7 cycles from every stream, and the contention loads
+gave the same returns and latencies as above. The top-level testbench on
+release 2.1's sources also repeats release 2.0's frame cycles
+(``make power-1200-bench``).

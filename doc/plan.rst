@@ -729,18 +729,18 @@ Every path class loses 108 ps against release 1.1. At the slow corner a
 register-to-register path has 805 ps for clock-to-output, logic, setup and
 skew, after the 28 ps of setup uncertainty.
 
-==============================================================  ============  ==============
-Path class                                                      1.1, 941 ps   Estimate, 833
-==============================================================  ============  ==============
-lane, band accumulator add to its write register                +31.2 ps      about -77 ps
-lane, product select to the region sum registers                +40.8 ps      about -67 ps
-ingest, output ports                                            +61.7 ps      about -46 ps
-top, ``res_tready`` to the result data registers                +49.1 ps      about -59 ps
-top, ``lite_phase`` to the phase register                       +94.5 ps      about -14 ps
-top, between partitions (a lane's ``band_valid`` to ``band_data``)  +92.6 ps  about -15 ps
-flat, functional mode                                           +30.9 ps      about -77 ps
-``lite_clk`` to ``lite_clk``                                    +407.7 ps     about +190 ps
-==============================================================  ============  ==============
+==================================================================  ===========  =============
+Path class                                                          1.1, 941 ps  Estimate, 833
+==================================================================  ===========  =============
+lane, band accumulator add to its write register                    +31.2 ps     about -77 ps
+lane, product select to the region sum registers                    +40.8 ps     about -67 ps
+ingest, output ports                                                +61.7 ps     about -46 ps
+top, ``res_tready`` to the result data registers                    +49.1 ps     about -59 ps
+top, ``lite_phase`` to the phase register                           +94.5 ps     about -14 ps
+top, between partitions (a lane's ``band_valid`` to ``band_data``)  +92.6 ps     about -15 ps
+flat, functional mode                                               +30.9 ps     about -77 ps
+``lite_clk`` to ``lite_clk``                                        +407.7 ps    about +190 ps
+==================================================================  ===========  =============
 
 About 8 to 10% of each register-to-register path must go. The means, in order
 of preference, are synthesis at the new period with delay-driven mapping and a
@@ -876,3 +876,478 @@ over the core, of inverters, buffers, two-input NAND and NOR, AOI and OAI, XOR
 and scan flops, with their inputs tied low. They are created after global
 placement and legalized with the logic. The integration notes list them by
 type and level.
+
+Power recovery at 1.2 GHz
+-------------------------
+
+Release 2.1 is release 2.0 with its power recovered. It keeps the grade
+(``core_clk`` 833 ps, ``lite_clk`` 1,666 ps), the outlines, the pins and
+their order, and the cycle behaviour of every port, and it must show a lower
+sign-off power on the same workload. Release 2.0 stays as it is and must
+rebuild unchanged. The levels are signed off as ``pewter_lane_1200_lp``,
+``pewter_ingest_1200_lp`` and ``pewter_ttc_1200_lp``, whose limits are release
+2.0's with goals on the power check's figures. The power is recovered by these
+means, in order:
+
+1. Every SRAM wrapper gates its macro's clock.
+2. Free-running register groups whose data stands still are gated at their
+   existing enables, where the added gate pays for itself in the power listing.
+3. The clock tree and the repair buffers are recovered where timing allows.
+   Release 2.1 met its goals without this step, and it was not taken.
+4. The spare flops join the clock tree before it is built, so that the tree
+   balances them. In release 2.0 a spare flop hung on the finished tree
+   (``spare_7_8``) is the latest clock pin, at 576.0 ps, and sets the flat skew
+   at 91.9 ps. In release 2.1 the latest clock pin is a functional register at
+   every level.
+
+Everything else is release 2.0's: 833 ps at every level and flat in both modes
+at SS and FF with the neighbours at the cap, insertion within 595 ps and skew
+within 100 ps, SLVT at most 28%, the IR shares, layers, channels, full scan and
+7 cycles of ring latency for every bank.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The power check simulates the top-level testbench's sustained workload
+(``+test=workload``, seed 1, 36,298 ``core_clk`` cycles) on each level's final
+netlist and computes the power at TT with extracted parasitics. It reports the
+SRAMs and partitions (``macro_power_mw``), the registers
+(``sequential_power_mw``), every cell on the clock network, clock gates and
+SRAM clock buffers included (``clock_power_mw``), and the other logic
+(``combinational_power_mw``). The SRAM figure holds the fixed allowance of the
+limits (``macro_mw``, the requirements' full-rate powers scaled to 1.2 GHz)
+besides the kit's own view of each macro, and at the top it also holds the
+partitions' own runs. Release 2.0 gives these figures, in mW, from the sign-off
+outputs of run release-2.0 (commit 141102f), made by
+``scripts/power_split.py``:
+
+==================  ========  ======================  ==========  =========  =====  ===========
+Level               power_mw  SRAMs: allowance + kit  Partitions  Registers  Clock  Other logic
+==================  ========  ======================  ==========  =========  =====  ===========
+pewter_lane_1200    19.75     6.78 + 6.74                         3.02       1.85   1.36
+pewter_ingest_1200  12.45     2.26 + 6.73                         2.20       1.04   0.21
+pewter_ttc_1200     247.39    90.40 + 53.91           91.44       3.64       4.51   3.49
+==================  ========  ======================  ==========  =========  =====  ===========
+
+Of the engine's 247.4 mW, 119.8 mW is the fixed allowance, 87.6 mW the kit's
+view of the 26 SRAMs and 40.0 mW the design's own logic (6.23 mW a lane,
+3.45 mW in the ingest and 11.64 mW at the top). The top's clock figure counts
+the 16 banks' own clock buffers (0.35 mW) and the root delay stages with the
+tree. The tree's own buffers and the clock gates alone take 4.10 mW.
+
+The run's instance listing gives the power of every instance, without the
+fixed allowance. Synthesis flattens the hierarchy, so the script groups
+registers, clock gates and SRAMs into units by the prefix of their names, and
+gives a gate without a unit in its name to the unit whose registers it feeds
+(the first named cells found forward from its output). The repair buffers
+(``rebuffer``, ``hold``, ``load_slew``, ``max_length``, ``remap``) form a row
+of their own. The clock tree holds the tree's buffers and the SRAM clock delay
+stages, and each SRAM row holds its macros' own clock buffers. The script
+classes each instance as the power check does, and its column sums equal the
+check's registers, clock and other logic at every level. In mW:
+
+==========================  =================  =========  =====  =====  =====
+Unit (lane)                 SRAMs, partitions  Registers  Clock  Logic  Total
+==========================  =================  =========  =====  =====  =====
+band SRAMs                  6.74                          0.04   0.02   6.80
+clock tree                                                1.64          1.64
+accumulate                                     0.87       0.11   0.49   1.47
+stream                                         0.69       0.05   0.15   0.88
+merge                                          0.52              0.18   0.70
+repair buffers                                                   0.47   0.47
+port registers and buffers                     0.41              0.03   0.44
+control                                        0.33                     0.33
+band                                           0.19              0.02   0.22
+spare cells                                    0.01                     0.01
+total, allowance left out                                               12.97
+==========================  =================  =========  =====  =====  =====
+
+==========================  =================  =========  =====  =====  =====
+Unit (ingest)               SRAMs, partitions  Registers  Clock  Logic  Total
+==========================  =================  =========  =====  =====  =====
+frame-sum SRAMs             6.73                          0.04   0.02   6.79
+clock tree                                                0.97          0.97
+packer                                         0.82              0.01   0.83
+receive                                        0.61              0.05   0.66
+port registers and buffers                     0.26              0.02   0.28
+directory                                      0.23       0.03   0.01   0.26
+sequencer                                      0.21                     0.21
+repair buffers                                                   0.09   0.09
+region sums                                    0.04              0.02   0.05
+registers                                      0.03                     0.03
+spare cells                                    0.01                     0.01
+total, allowance left out                                               10.19
+==========================  =================  =========  =====  =====  =====
+
+==========================  =================  =========  =====  =====  ======
+Unit (top)                  SRAMs, partitions  Registers  Clock  Logic  Total
+==========================  =================  =========  =====  =====  ======
+partitions                  91.44                                0.06   91.50
+ring bank SRAMs             53.91                         0.35   0.02   54.28
+clock tree                                                3.76          3.76
+crossbar                                       2.39       0.28   0.80   3.47
+repair buffers                                                   2.34   2.34
+bank interfaces                                1.18       0.12   0.26   1.56
+result stage                                   0.04       0.01          0.04
+clocks and resets                              0.02                     0.02
+port registers and buffers                                       0.01   0.01
+spare cells                                    0.01                     0.01
+band bus                                                                0.00
+total, allowance left out                                               156.99
+==========================  =================  =========  =====  =====  ======
+
+At every level the kit's view of the SRAMs is the largest item: half of what
+a lane lists, two thirds of the ingest's and 54 of the top's 65.5 mW. The
+clock tree comes next, then the registers of the accumulate unit in a lane and
+of the packer in the ingest. At the top the repair buffers take 2.34 mW, more
+than the crossbar's own logic.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The kit's views of the three macros (``fakeram_256x64``, ``fakeram7_256x32``
+and ``fakeram7_64x28``, the Liberty files of the ASAP7 platform's NLDM
+library) charge 1.345 pJ for every rise and every fall at the clock pin, with
+no condition on ``ce_in``, and 128.9 uW of leakage. At 833 ps a macro's clock
+therefore costs
+
+    2 x 1.345 pJ / 0.833 ns = 3.23 mW
+
+whether the macro is selected or not. The listings agree: each of the 26
+macros has 3.235 to 3.236 mW of internal power, 3.229 mW from its clock and
+about 6 uW from its input pins (0.013 pJ a transition). In release 2.0 none of
+the 26 SRAM clocks is gated.
+
+Each SRAM wrapper clocks its macro through ``pewter_clock_gate``, with the test
+enable on ``scan_en``, so that a macro sees an edge only in a cycle in which
+it is selected or may be. The macro's output then holds between accesses, as
+the project's SRAM models already give, and nothing reads it after a
+deselected edge. The gate's enable is the macro's select where that comes from
+registers alone, and a registered superset of it where it does not:
+
+======================  ======  ==========================================================
+Memories                Level   Gate enable
+======================  ======  ==========================================================
+ring banks              top     the macro's select, the bank's ``select_q`` register
+band memories           lane    the macro's select, an OR of the band unit's registers
+                                (``memory_select``, one net for both memories)
+frame-sum memories      ingest  the select without its pixel order check: the receive
+                                unit's issue phase and frame bank, ``write_pending``, the
+                                readout terms and the sweep; ``ce_in`` keeps the exact
+                                select
+======================  ======  ==========================================================
+
+The frame-sum select passes a 21-bit pixel compare, and the gate is clocked
+about 90 ps ahead of the macro (below), so an enable taken from the exact
+select would have about 100 ps less than ``ce_in`` has in release 2.0.
+
+A gated macro saves its clock power in every cycle in which it is not
+selected, 3.23 mW times the share of such cycles. The shares are the duty of
+each macro's ``ce_in`` in run release-2.0's workload activity, and the savings
+follow from them (``scripts/power_split.py``):
+
+==================  ===============  =====  =============  =============  ==========
+Level               Macro            Count  Clock pin, mW  Selected       Saving, mW
+==================  ===============  =====  =============  =============  ==========
+pewter_lane_1200    fakeram7_256x32  2      3.23           40.3%          3.86
+pewter_ingest_1200  fakeram7_64x28   2      3.23           31.7 to 33.2%  4.36
+pewter_ttc_1200     fakeram_256x64   16     3.23           35.9 to 36.0%  33.10
+==================  ===============  =====  =============  =============  ==========
+
+Across the engine that is 33.10 + 4 x 3.86 + 4.36 = 52.9 mW. The ingest's
+figure uses the exact select. The superset's own share is not in release 2.0's
+activity, which holds each net's duty but not how the terms overlap. In the
+workload every beat carries two events and none is dropped, so the superset
+opens the gate beyond the exact select only while an issued event waits for
+ring space, and the ingest's goal allows 10% of the saving for that. In run
+power-01's workload the frame-sum macros' clock pins see exactly their
+selects' duty (31.7 and 33.2% of the cycles), so the superset added no edge
+there. The SRAMs' clock buffers behind the gates (0.35 mW at the top, 0.04 mW
+in each partition) switch only when their gate opens, and each gate costs
+about 1 to 2 uW. Neither is counted in the goals.
+
+The saving is a charge of the kit's view, which is typical-only, bills a
+deselected edge exactly as a selected one, and comes on top of the fixed
+allowance. A compiled SRAM charges a deselected edge far less, so on silicon
+the saving would be smaller. Every SRAM power saving in this plan is therefore
+an estimate.
+
+SRAM clock timing
+~~~~~~~~~~~~~~~~~
+
+The gate adds a stage in front of each SRAM clock pin, about 43 ps for the gate
+and 48 ps for the SRAM's clock buffer behind it at SS. Both clock stages that
+place SRAM clocks take it in:
+
+- At the top, the bank clock stage of release 2.0 feeds each bank's clock
+  buffer from the ungated tree net that clocks the bank 40 ps ahead of the
+  earliest register driving its inputs, because the bank needs 55 ps of hold
+  at its inputs. With the gate in the wrapper that buffer sits behind the
+  gate. The stage therefore taps the gate's clock input, from a net about
+  130 ps ahead of the bank's earliest input register at SS (the 40 ps lead,
+  the gate and the buffer), so that the bank keeps its lead. Tapping the
+  buffer as before would leave all 16 gates driving nothing.
+- In the partitions the tree builder takes a gate as a sink like a register
+  clock pin, and the SRAM pin would land about 90 ps after its registers at SS
+  (about 40 ps at FF): past the 595 ps cap, with a skew of about 127 ps and
+  SRAM input hold about 13 to 21 ps short at FF. Each partition gate is
+  therefore fed from a net about 90 ps ahead of its registers' mean arrival,
+  so that the SRAM pin lands with its registers, and the stage stops with an
+  error on an SRAM pin that lands late.
+
+The gate's enable must meet its setup at SS with the gate clocked that early.
+
+The tree stage (``flow/cts_gated.tcl``, with the grade's procedures in
+``flow/1200_lp/``) takes each partition gate's clock pin off the tree before
+the tree is built. Afterwards it moves the gate beside its macro's clock pin,
+puts a ``BUFx12f`` behind it at the pin, and feeds it from the tree net that
+lands the pin nearest the registers' mean, with delay cells in front of the
+gate where the pin would still be early. At the
+top each bank's gate is tapped at its clock input from a tree net about
+130 ps ahead of the bank's earliest input register at SS. The spare flops
+join the ``core_clk`` root before the tree is built (21 of them in the lane).
+A gate report in every layout run lists each gate's fanout, its enable's
+setup at SS and hold at FF, and each SRAM clock pin's arrival against its
+registers in both corners. It stops the stage on any of these:
+
+- a gate that drives nothing, a gate that reaches more than its macro's
+  clock pin through one buffer, or a macro clocked around its gate
+- an untimed or negative enable slack
+- a test enable that does not come from ``scan_en`` through buffers or
+  inverter pairs
+- a partition SRAM pin that lands late, at the tree stage and at finish
+- a bank clocked behind its earliest input register at SS
+
+It also lists every bank whose lead is short of 40 ps. Run power-01 gave
+these figures at finish, at SS:
+
+======  ==================  ===============  =================
+Level   SRAM clock pins     Registers' mean  Gate enable setup
+======  ==================  ===============  =================
+lane    218.8 and 229.1 ps  232.1 ps         +160.6 ps
+ingest  183.5 and 178.6 ps  177.9 ps         +84.9 to +87.8 ps
+top     banks, below                         +219 to +452 ps
+======  ==================  ===============  =================
+
+One of the lane's pins lies 13.3 ps early, because a delay stage is coarser
+than the stage's tolerance of 10 ps. After repair the banks lead their
+earliest input register by 11 to 50 ps at SS and by -2.7 to about 30 ps at
+FF. The lead at FF is not held by the stage, and hold repair makes up what is
+short, so that sign-off hold passes.
+
+Ingest clock pins at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gated ingest's own tree is about 26 ps longer than release 2.0's, and the
+top's tree clocks the ingest's pins about 40 ps earlier than in release 2.0 to
+balance it. Without a correction a layout of the top missed sign-off setup by
+10.2 ps (``res_tready`` to ``u_result.show[4]``, and ``res_tdata[21]`` by
+7.2 ps), and the flat ``core_clk`` skew reached 104.6 ps, with the ingest's
+packer registers the earliest pins at 458.8 ps. Both of the ingest's clock
+pins (``core_clk`` and ``lite_clk``) are therefore delayed behind the top's
+tree by whole delay stages (``flow/1200_lp/pewter_ttc.tcl``), the same on
+both, so that the ingest's two clocks keep their relation. Two stages (56 ps,
+run power-01) gave sign-off setup +20.9 ps but put the ingest's latest
+register at 598.0 ps, past the 595 ps cap, and the skew from the ring's
+earliest SRAM pin at 117.3 ps. Run power-02 uses one stage (about 28 ps).
+
+Register gating
+~~~~~~~~~~~~~~~
+
+In release 2.0, 1,105 registers of a lane are clocked every cycle, and 1,438
+on ``core_clk`` and 98 on ``lite_clk`` in the ingest (the spare flops left
+out). A quiet group is a register of 8 or more such flops whose outputs change
+on under 2% of the cycles of their clock, averaged over the group. The
+workload's activity finds 460 flops and 0.65 mW of quiet groups in a lane, and
+898 flops and 1.29 mW on ``core_clk`` in the ingest, with 64 flops and
+0.05 mW on ``lite_clk`` besides. The top's 421 free-running registers change
+more often or stand in groups of fewer than 8 flops.
+
+The candidates are below. The flops, the activity (the group's mean, and its
+busiest bit in parentheses) and the group's power are measured in run
+release-2.0. The saving is an estimate and a bound: the group's power less one
+clock gate (about 0.9 uW), as if the gate never opened. The groups to be gated
+are chosen with the RTL, and their measured savings come from release 2.1's
+runs (``scripts/power_split.py``):
+
+===============================  ======  =====  ===================================  ===============
+Group                            Level   Flops  Changes a cycle, mean (highest bit)  Saving, at most
+===============================  ======  =====  ===================================  ===============
+u_control.lag_count[*]           lane    104    0.00% (0.00%)                        0.148
+u_control.lag_base[*]            lane    96     0.02% (0.11%)                        0.130
+band_data[*]                     lane    64     0.00% (0.00%)                        0.092
+u_lag_stream.entry_single[*]     lane    20     0.00% (0.00%)                        0.028
+u_cur_stream.entry_single[*]     lane    20     0.00% (0.00%)                        0.028
+u_lag_stream.entry_last[*]       lane    20     0.06% (1.23%)                        0.028
+u_cur_stream.entry_last[*]       lane    20     0.06% (1.23%)                        0.028
+12 groups of 8 to 19 flops       lane    116    under 2%                             0.152
+u_packer.queue_data[*][*]        ingest  256    0.00% (0.00%)                        0.371
+band_data_q[*]                   ingest  64     0.00% (0.00%)                        0.092
+u_packer.res_tdata[*]            ingest  64     0.45% (2.03%)                        0.091
+u_directory.evictions[*]         ingest  32     0.00% (0.00%)                        0.046
+u_receive.drops[*]               ingest  32     0.00% (0.00%)                        0.046
+u_packer.windows[*]              ingest  32     0.00% (0.00%)                        0.046
+u_directory.entry_present[*]     ingest  34     0.00% (0.01%)                        0.045
+u_packer.last_frame[*]           ingest  32     0.01% (0.12%)                        0.045
+u_packer.record_frame[*]         ingest  32     0.01% (0.12%)                        0.045
+u_receive.frames[*]              ingest  32     0.01% (0.12%)                        0.045
+u_packer.staging_even[*]         ingest  28     0.49% (1.98%)                        0.039
+u_packer.staging_odd[*]          ingest  28     0.47% (1.96%)                        0.039
+csr_wdata_q[*] (lite_clk)        ingest  32     0.00% (0.00%)                        0.023
+u_registers.rdata[*] (lite_clk)  ingest  32     0.00% (0.02%)                        0.022
+20 groups of 8 to 19 flops       ingest  232    under 2%                             0.313
+===============================  ======  =====  ===================================  ===============
+
+Some of these registers have no enable in the netlist and would need one in
+the RTL: the port registers ``band_data`` and ``job_count_q``, ``job_base_q``
+and ``band_rd_index_q`` and the band's read and clear addresses in the lane,
+and ``band_data_q``, ``ev_tkeep_q``, ``csr_wdata_q`` and the directory's
+return and read registers in the ingest. Together they hold 0.17 mW of a
+lane's quiet groups and 0.20 mW of the ingest's.
+
+Release 2.1 gates the groups below (``power1200/02_register_gating.patch``),
+each at its existing load condition. The packer's queue data is gated in four
+parts and the lane's lag bases and counts in eight. The data activity (the
+share of cycles in which the group's outputs change) and the power are those
+of run release-2.0, and the enable's duty is that of release 2.1's workload.
+The saving is an estimate, the group's power times the share of cycles in
+which its gate stays closed. Powers are in mW.
+
+===========================================================  ======  =====  ========  ======  =====  ======
+Group                                                        Level   Flops  Activity  Enable  Power  Saving
+===========================================================  ======  =====  ========  ======  =====  ======
+``u_packer.queue_data``                                      ingest  256    0.00%     0.0%    0.372  0.372
+``u_packer.res_tdata``, ``res_tlast``                        ingest  65     0.45%     3.9%    0.093  0.089
+``u_packer.staging_even``, ``staging_odd``                   ingest  56     0.48%     3.8%    0.080  0.076
+``u_packer.record_frame``, ``last_frame``                    ingest  64     0.01%     0.2%    0.091  0.091
+``u_packer.windows``                                         ingest  32     0.00%     0.1%    0.046  0.046
+``u_receive.spare_data``, ``keep``, ``last``                 ingest  73     2.91%     14.2%   0.106  0.091
+``u_receive.last_pixel``, ``half_data``                      ingest  53     4.46%     28.4%   0.079  0.056
+``u_receive.frames``, ``complete_base``, ``complete_count``  ingest  57     0.01%     14.3%   0.081  0.069
+``u_receive.drops``                                          ingest  32     0.00%     28.5%   0.046  0.033
+``u_directory.evictions``                                    ingest  32     0.00%     0.1%    0.046  0.046
+``u_control.lag_base``, ``lag_count``                        lane    200    0.01%     0.1%    0.280  0.280
+``u_control.current_base``, ``current_count``                lane    25     0.02%     0.1%    0.035  0.035
+``u_accumulate.fold_address``, ``fold_even``, ``fold_odd``   lane    52     4.50%     18.7%   0.078  0.063
+``band_data`` (output)                                       lane    64     0.00%     0.1%    0.093  0.093
+===========================================================  ======  =====  ========  ======  =====  ======
+
+Two groups of the candidates stay free-running. The ingest's ``band_data_q``
+has no enable, and gating it on ``band_valid`` would change its contents in
+cycles where ``band_data`` moves without ``band_valid``, as the lane model of
+the ingest's unit testbench drives it. The lane's ``entry_last`` and
+``entry_single`` registers would need a gate for every two flops, which does
+not pay. The estimates leave 1.23 mW of register power in the ingest and
+2.55 mW in a lane, and run power-01 measured 1.251 and 2.586 mW.
+
+Goals
+~~~~~
+
+Each level's goals are release 2.0's figures less the savings above. The SRAM
+gates are credited with 95% of their saving in the lane and the ring and 90% in
+the ingest, whose gate opens on a superset. The register gating is credited
+with about half of the quiet groups' power in the lane and 40% in the ingest.
+The top's goal is release 2.0's less 95% of the ring's saving and less what the
+partitions' goals take from their own runs, which the top's figure counts. The
+goals, as locked in the limits:
+
+=======================  ======  ===========  ======================================  ==========  ======
+Figure                   Level   Release 2.0  Less                                    Computed    Goal
+=======================  ======  ===========  ======================================  ==========  ======
+``macro_power_mw``       lane    13.52        0.95 x 3.86 = 3.67                      9.85        9.9
+``sequential_power_mw``  lane    3.02         0.5 x 0.65 = 0.33                       2.69        2.7
+``power_mw``             lane    19.75        3.67 + 0.33                             15.75       15.8
+``macro_power_mw``       ingest  8.99         0.9 x 4.36 = 3.92                       5.07        5.1
+``sequential_power_mw``  ingest  2.20         0.4 x 1.67 = 0.67                       1.53        1.5
+``power_mw``             ingest  12.45        3.92 + 0.67                             7.86        7.9
+``power_mw``             top     247.39       0.95 x 33.10 = 31.45, lanes 4 x 3.95,   195.59      196
+                                              ingest 4.55
+=======================  ======  ===========  ======================================  ==========  ======
+
+All figures are in mW, and the goals are maxima. Other logic and the clock tree
+have no goal of their own and may not grow by more than their run-to-run
+noise. The ingest's register goal takes the quiet groups at 1.67 mW, a figure
+that counts output changes against both clock edges. Counted against the
+cycles, as above, they hold 1.29 mW, so the goal of 1.5 mW asks for 0.70 mW,
+about 55% of them rather than 40%.
+
+The figures measured in run release-2.0 are the power by class and by unit,
+the SRAMs' clock power and select shares, and the registers' activity and
+power. The SRAM and register savings and the goals derived from them are
+estimates.
+
+Verification
+~~~~~~~~~~~~
+
+The locked top-level testbench passes unchanged with release 2.0's frame
+cycles. A lockstep bench (``make lockstep``) runs release 2.0's engine and
+release 2.1's side by side, one set of modules renamed, on the testbench's
+workloads, random traffic and resets, and compares every port in every cycle.
+With the project's SRAM models the gates change nothing at RTL, so the bench
+proves the enables' wiring only, and a gate enabled a cycle late
+(``tests/faults/lag_gate_late.patch``) makes it fail.
+
+That the gates really stop the macros' clocks is shown by the layout (each
+gate's fanout and each SRAM clock pin's arrival in every layout run, and the
+``macro_power_mw`` figure) and by a count of unselected edges. A gate-level
+simulation with the kit's SRAM model was planned for this, but no read path
+of the engine takes a macro's output after an unselected edge, so that
+simulation could not tell gated macros from ungated ones. The count replaces
+it: the test models in ``tests/sram_x`` make a macro's output unknown on an
+edge without select and count such edges, and ``make sram-x-bench`` runs the
+top-level testbench with them on both releases. Release 2.1 passes with no
+such edge at any macro in the throughput runs (``workload`` and
+``allmatch``), where every beat carries two ordered events. In the ``csr``
+and ``core_reset`` runs the frame-sum macros see some, in issue cycles without
+a read, which their gate's superset of the select allows, and the other 24
+macros none. Release 2.0 must show such edges at every macro in every run.
+
+Scan shifts through every chain with the gates forced open by ``scan_en``,
+and the four-state reset run finds no unknown control output.
+
+Results of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run power-02 (``runs/power-01.rst``, commit de674df) laid out the three
+levels and gave SIGNOFF PASS for each, goals included, in one sign-off run a
+level. It is not a release run. The goals, in mW, against run release-2.0:
+
+=======================  ======  ===========  ========  ====
+Figure                   Level   release-2.0  power-02  Goal
+=======================  ======  ===========  ========  ====
+``power_mw``             lane    19.750       15.376    15.8
+``macro_power_mw``       lane    13.519       9.659     9.9
+``sequential_power_mw``  lane    3.018        2.586     2.7
+``power_mw``             ingest  12.446       6.826     7.9
+``macro_power_mw``       ingest  8.989        4.627     5.1
+``sequential_power_mw``  ingest  2.204        1.251     1.5
+``power_mw``             top     247.391      190.487   196
+=======================  ======  ===========  ========  ====
+
+Every goal is met, and the engine takes 23% less than release 2.0. The SRAM
+figures fell by 3.86 mW in a lane, 4.36 mW in the ingest and 33.09 mW in the
+ring, as estimated above. The clock power fell at every level, and the other
+logic moved by 0.13 mW or less. ``scripts/power_split.py --before _1200
+--grade _1200_lp`` compares the two releases by figure, by unit and by SRAM
+clock.
+
+On release 2.1's sources the top-level testbench passed 12 of 12 with release
+2.0's frame cycles (1,122, 1,116 and 2,064), ``make lockstep`` passed 4 seeds
+and failed on its fault, ``make sram-x-bench`` passed, the ring read 7 cycles
+for every bank, the four-state reset run passed, the scan flush passed at all
+three levels and the floorplan checks passed. Flat ``core_clk`` insertion is
+573.0 ps and skew 92.8 ps, and the SLVT share is 4.1% in the lane, 1.0% in
+the ingest and 7.7% at the top. Flat timing passes in shift mode and at FF,
+but functional setup at SS misses by 14.2 ps on three result outputs
+(``res_tdata[37]`` the worst), which the top's own run leaves at +2.8 ps.
+That check is open.
+
+Not done in release 2.1:
+
+- recovery of the clock tree and the repair buffers beyond what the gates
+  gave (the goals were met without it)
+- a gate-level simulation with the kit's SRAM model, replaced by the count of
+  unselected edges above
+- the release run of all four releases from an empty build folder, and the
+  hand-off views of release 2.1 in the same run
+- closure of flat functional setup at SS on the result outputs

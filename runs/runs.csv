@@ -69,3 +69,5 @@ grade-15,pewter_ttc,signoff,-15.8,-217.6,-3.4,0,0,,grade-01.rst,1.2 GHz grade to
 grade-16,pewter_ttc,eco,19.1,0,0.9,0,0,5473.3,grade-01.rst,1.2 GHz grade top at ce8d37b: stage eco_scenes times SS TT FF each in a mode of its own; 240 hold buffers out and 268 cells in over 2 routed rounds; ports in the session setup -3.5 to +19.1 and hold -7.0 to +0.9 ps (sign-off +24.1/+3.2)
 build-04,all,signoff,24.1,0,3.2,0,0,5473.3,release-2.0.rst,make -j3 signoff --release from an empty build at a1fc5b9 (106 min): SIGNOFF PASS for seven configurations; pewter_ttc_1200 FAIL on faults (ring fault read stale grade sources) and record (grade-15 figures); grade own checks and hand-off not run (signoff-levels read $level_1200); fixed in e06aef4 d6dbffa baacd71 7efa522
 release-2.0,all,signoff,24.1,0,3.2,0,0,5473.3,release-2.0.rst,make -j3 signoff --release from an empty build at 141102f (115.7 min): SIGNOFF PASS for all eight configurations (1.0 lane ingest top; 1.1 ingest_eco top_eco; 2.0 lane_1200 ingest_1200 top_1200); own checks of the three releases pass; grade flat func SS +9.4/+7.9 FF +157.3/+7.1; insertion 576.0 skew 91.9; both hand-offs equal; 1.x netlists and DEFs equal to 8a33181
+power-01,all,signoff,20.9,0,4.8,0,0,5372.9,power-01.rst,release 2.1 (RTL d23b0d4 flow 78dd266 make 1bfe758; top sign-off at 2fd64e3): SIGNOFF PASS lane_1200_lp (33.0/11.5; 15.376 mW) and ingest_1200_lp (48.2/6.4; 6.826 mW); ttc_1200_lp FAIL on levels only (ingest GDS rewritten after its sign-off); top 183.624 mW without the ingest (190.45 with it) against goal 196 and 247.39 in release 2.0; ingest clock pins two stages (56 ps) late; flat func SS +8.7/+17.6 FF +157.6/+7.7; insertion 598.0 skew 117.3 FAIL
+power-02,all,signoff,2.8,0,7.4,0,0,5402.4,power-01.rst,"release 2.1 at de674df: ingest clock pins one stage (about 28 ps) late; SIGNOFF PASS lane_1200_lp (33.0/11.5; 15.376 mW), ingest_1200_lp (48.2/6.4; 6.826 mW), ttc_1200_lp (2.8/7.4; 190.49 mW against goal 196 and 247.39 in release 2.0); flat func SS -14.2 (res_tdata[37], open)/+12.1 FF +139.9/+5.9; shift SS +785.4/+12.2 FF +807.3/+5.9; insertion 573.0 skew 92.8; lite 621.2/43.6"

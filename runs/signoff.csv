@@ -129,19 +129,19 @@ pewter_ttc_1200,timed_endpoints,39086
 pewter_ttc_1200,wire_length_um,417187
 pewter_ttc_1200_lp,bench_allmatch_frame_cycles,1116
 pewter_ttc_1200_lp,bench_frame_cycles,1122
-pewter_ttc_1200_lp,cell_area_um2,5372.86
+pewter_ttc_1200_lp,cell_area_um2,5402.37
 pewter_ttc_1200_lp,core_area_um2,62689.8
 pewter_ttc_1200_lp,die_area_um2,63805.1
 pewter_ttc_1200_lp,excepted_endpoints,8
 pewter_ttc_1200_lp,exceptions,7
-pewter_ttc_1200_lp,hold_slack_ns,0.00478
+pewter_ttc_1200_lp,hold_slack_ns,0.007395
 pewter_ttc_1200_lp,max_delays_ns,0.833
 pewter_ttc_1200_lp,period_ns,0.833
-pewter_ttc_1200_lp,power_mw,183.624
-pewter_ttc_1200_lp,setup_slack_ns,0.020913
+pewter_ttc_1200_lp,power_mw,190.486
+pewter_ttc_1200_lp,setup_slack_ns,0.002811
 pewter_ttc_1200_lp,synth_cells,19115
 pewter_ttc_1200_lp,timed_endpoints,39134
-pewter_ttc_1200_lp,wire_length_um,421482
+pewter_ttc_1200_lp,wire_length_um,422198
 pewter_ttc_eco,bench_allmatch_frame_cycles,1116
 pewter_ttc_eco,bench_frame_cycles,1122
 pewter_ttc_eco,cell_area_um2,5346.68
