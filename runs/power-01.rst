@@ -268,3 +268,9 @@ the ports' setup to 25 ps for that reason, but its round in run power-02 ended a
 setup at SS. The cause to work on next is why the stage's rounds stopped short of their margin on the
 result outputs, whose select registers the tree clocks 35 to 65 ps before the top's mean; the fix is to be
 made in the top's layout, with the RTL left as it is.
+
+``make handoff-power-1200`` then wrote release 2.1's views into ``build/handoff-1200_lp/`` from run
+power-02's layouts and sign-off runs. Every level, mode and corner timed within 1 ps of its reference, and
+flat timing from the hand-off folder alone equalled the flat run (func SS -14.2 / +12.1, FF +139.9 / +5.9,
+shift SS +785.4 / +12.2, FF +807.3 / +5.9 ps). ``make handoff-1.0`` passed the same comparison for release
+1.0's views. Neither was made inside a release run.
