@@ -15,11 +15,13 @@ define_scenes [extract_scenes 5_eco_scenes_0]
 read_scene_constraints
 report_scenes 5_eco_scenes_0
 
-# A level's settings give the rounds' margins (scene_setup_margin, scene_hold_margin), in ps, and their
-# most number (scene_rounds).
+# A level's settings give the rounds' margins (scene_setup_margin, scene_hold_margin), in ps, their most
+# number (scene_rounds), and the ports' worst setup, in ps, at which the rounds may end (scene_setup_floor,
+# 0 unless set).
 set setup_target [expr {[info exists ::scene_setup_margin] ? $::scene_setup_margin : $setup_margin}]
 set hold_target [expr {[info exists ::scene_hold_margin] ? $::scene_hold_margin : $hold_margin}]
 set rounds [expr {[info exists ::scene_rounds] ? $::scene_rounds : 1}]
+set setup_floor [expr {[info exists ::scene_setup_floor] ? $::scene_setup_floor : 0.0}]
 set block [ord::get_db_block]
 lassign [split $signal_layers -] bottom_layer top_layer
 
@@ -62,6 +64,86 @@ proc port_worst {suffix side} {
   return $worst
 }
 
+# Hold repair keeps setup in the mode of the corner whose hold it mends alone, so that it may pad a path that
+# is short at TT or FF where that path is the slow corner's longest; the result outputs' select paths were so
+# padded after their multiplexer (run power-02). On the ports that a level's settings name
+# (scene_slow_path_ports), the setup paths under the setup margin at any corner lose the hold cells on them;
+# the nets and cells of those that stay under it are held (set_dont_touch), and hold is repaired again, so
+# that the padding goes on branches that these paths do not take. Three passes at most.
+proc slow_paths {suffix target} {
+  return [concat {*}[lmap corner $::corners {
+    find_timing_paths -path_delay max -scene $corner$suffix -to [get_ports $::scene_slow_path_ports] \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max $target
+  }]]
+}
+
+proc slow_path_pads {suffix target} {
+  set pads {}
+  set block [ord::get_db_block]
+  foreach path [slow_paths $suffix $target] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set name [get_full_name [get_property $pin instance]]
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [string match hold* $name] && [regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+        lappend pads $name
+      }
+    }
+  }
+  return [lsort -unique $pads]
+}
+
+proc slow_path_held {suffix target} {
+  set block [ord::get_db_block]
+  set nets {}
+  set cells {}
+  foreach path [slow_paths $suffix $target] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name [get_property $pin instance]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      lappend nets [get_full_name [get_property $pin net]]
+      if {![[$inst getMaster] isSequential]} {
+        lappend cells [$inst getName]
+      }
+    }
+  }
+  return [list [lsort -unique $nets] [lsort -unique $cells]]
+}
+
+proc repair_slow_path_hold {suffix setup_target hold_target} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set pads [slow_path_pads $suffix $setup_target]
+    if {![llength $pads]} {
+      break
+    }
+    remove_buffers {*}$pads
+    lassign [slow_path_held $suffix $setup_target] nets cells
+    puts "eco scenes: pass $pass took [llength $pads] hold cells off setup paths under $setup_target ps and holds [llength $nets] nets and [llength $cells] cells"
+    if {[llength $nets]} {
+      set_dont_touch [get_nets $nets]
+    }
+    if {[llength $cells]} {
+      set_dont_touch [get_cells $cells]
+    }
+    repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target
+    if {[llength $nets]} {
+      unset_dont_touch [get_nets $nets]
+    }
+    if {[llength $cells]} {
+      unset_dont_touch [get_cells $cells]
+    }
+  }
+}
+
 set suffix ""
 set removed 0
 set added 0
@@ -87,6 +169,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # after it, with the setup margin kept.
   repair_timing -setup -setup_margin $setup_target -skip_pin_swap
   repair_timing -hold -hold_margin $hold_target -setup_margin $setup_target
+  if {[info exists ::scene_slow_path_ports] && [llength $::scene_slow_path_ports]} {
+    repair_slow_path_hold $suffix $setup_target $hold_target
+  }
   set touched 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -136,8 +221,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set hold [port_worst $suffix min]
   puts [format "eco scenes round %d: %d cells taken out and %d added so far, %d wires routed again, ports' worst setup %.1f ps, hold %.1f ps" \
     $round $removed $added $touched $setup $hold]
-  # The margin is the repair's aim; the rounds end once the ports meet setup and hold at every corner.
-  if {$setup >= 0.0 && $hold >= 0.0} {
+  # The margin is the repair's aim; the rounds end once the ports meet hold and the setup floor at every
+  # corner.
+  if {$setup >= $setup_floor && $hold >= 0.0} {
     break
   }
 }

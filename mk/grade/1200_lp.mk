@@ -6,6 +6,8 @@ GRADE_BUILD := build/1200_lp
 GRADE_SUFFIX := _1200_lp
 GRADE_HOOKS := flow/1200_lp
 GRADE_HASH_EXTRA = $(sort $(wildcard flow/1200_lp/*.tcl))
+# the grade's rounds on the routed top, which release 2.1's own hook sources
+GRADE_HASH_EXTRA_pewter_ttc := flow/1200/eco_scenes.tcl
 include mk/grade/1200.mk
 
 # the clock tree stage takes the SRAM clock gates as the macros' clock sources (flow/cts_gated.tcl)
