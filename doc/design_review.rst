@@ -532,7 +532,7 @@ themselves were found sound: each gate opens in the cycle of its macro's
 select, the sweeps and clears hold the select high, ``scan_en`` opens every
 gate, and the ring keeps 7 cycles for every bank. The plan was corrected where
 a fix is given. The results are those of runs power-01 and power-02
-(``runs/power-01.rst``) and of release 2.1's benches on its sources.
+(``runs/power-01.rst``), whose figures the release run ``release-2.1`` repeats, and of release 2.1's benches on its sources.
 
 .. list-table::
    :header-rows: 1

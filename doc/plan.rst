@@ -1308,39 +1308,44 @@ and the four-state reset run finds no unknown control output.
 Results of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Run power-02 (``runs/power-01.rst``, commit de674df) laid out the three
-levels and gave SIGNOFF PASS for each, goals included, in one sign-off run a
-level. It is not a release run. The goals, in mW, against run release-2.0:
+The release run ``release-2.1`` (``runs/release-2.1.rst``, commit 82898f1)
+built all four releases from an empty build folder and gave SIGNOFF PASS for
+each of release 2.1's levels, goals included, beside releases 1.0, 1.1 and
+2.0. The goals, in mW, against run release-2.0:
 
-=======================  ======  ===========  ========  ====
-Figure                   Level   release-2.0  power-02  Goal
-=======================  ======  ===========  ========  ====
-``power_mw``             lane    19.750       15.376    15.8
-``macro_power_mw``       lane    13.519       9.659     9.9
-``sequential_power_mw``  lane    3.018        2.586     2.7
-``power_mw``             ingest  12.446       6.826     7.9
-``macro_power_mw``       ingest  8.989        4.627     5.1
-``sequential_power_mw``  ingest  2.204        1.251     1.5
-``power_mw``             top     247.391      190.487   196
-=======================  ======  ===========  ========  ====
+=======================  ======  ===========  ===========  ====
+Figure                   Level   release-2.0  release-2.1  Goal
+=======================  ======  ===========  ===========  ====
+``power_mw``             lane    19.750       15.376       15.8
+``macro_power_mw``       lane    13.519       9.659        9.9
+``sequential_power_mw``  lane    3.018        2.586        2.7
+``power_mw``             ingest  12.446       6.826        7.9
+``macro_power_mw``       ingest  8.989        4.627        5.1
+``sequential_power_mw``  ingest  2.204        1.251        1.5
+``power_mw``             top     247.391      190.487      196
+=======================  ======  ===========  ===========  ====
 
 Every goal is met, and the engine takes 23% less than release 2.0. The SRAM
 figures fell by 3.86 mW in a lane, 4.36 mW in the ingest and 33.09 mW in the
 ring, as estimated above. The clock power fell at every level, and the other
 logic moved by 0.13 mW or less. ``scripts/power_split.py --before _1200
 --grade _1200_lp`` compares the two releases by figure, by unit and by SRAM
-clock.
+clock (runs power-01 and power-02, whose figures the release run repeats).
 
 On release 2.1's sources the top-level testbench passed 12 of 12 with release
 2.0's frame cycles (1,122, 1,116 and 2,064), ``make lockstep`` passed 4 seeds
-and failed on its fault, ``make sram-x-bench`` passed, the ring read 7 cycles
-for every bank, the four-state reset run passed, the scan flush passed at all
-three levels and the floorplan checks passed. Flat ``core_clk`` insertion is
-573.0 ps and skew 92.8 ps, and the SLVT share is 4.1% in the lane, 1.0% in
-the ingest and 7.7% at the top. Flat timing passes in shift mode and at FF,
-but functional setup at SS misses by 14.2 ps on three result outputs
-(``res_tdata[37]`` the worst), which the top's own run leaves at +2.8 ps.
-That check is open.
+(it fails on ``tests/faults/lag_gate_late.patch``, runs power-01 and
+power-02), ``make sram-x-bench`` passed, the
+ring read 7 cycles for every bank, the four-state reset run passed, the scan
+flush passed at all three levels and the floorplan checks passed. Flat
+``core_clk`` insertion is 573.0 ps and skew 92.8 ps, and the SLVT share is
+4.1% in the lane, 1.0% in the ingest and 7.6% at the top. Flat timing passes
+in both modes at SS and FF: functional SS +9.8 / +12.2 ps, FF +153.9 /
++5.9 ps. Run power-02 had missed functional setup at SS by 14.2 ps on three
+result outputs, because hold repair, which keeps setup only in the timing
+mode of the corner whose hold it mends, padded the outputs' select paths at
+TT. Run power-03 takes the hold cells off the slow corner's setup paths into
+those outputs and repairs hold on the other branches (``runs/power-01.rst``).
 
 Not done in release 2.1:
 
@@ -1348,6 +1353,3 @@ Not done in release 2.1:
   gave (the goals were met without it)
 - a gate-level simulation with the kit's SRAM model, replaced by the count of
   unselected edges above
-- the release run of all four releases from an empty build folder, and the
-  hand-off views of release 2.1 in the same run
-- closure of flat functional setup at SS on the result outputs

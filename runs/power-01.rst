@@ -274,3 +274,70 @@ power-02's layouts and sign-off runs. Every level, mode and corner timed within 
 flat timing from the hand-off folder alone equalled the flat run (func SS -14.2 / +12.1, FF +139.9 / +5.9,
 shift SS +785.4 / +12.2, FF +807.3 / +5.9 ps). ``make handoff-1.0`` passed the same comparison for release
 1.0's views. Neither was made inside a release run.
+
+Run power-03
+------------
+
+Run power-02's top ended its rounds on the routed database (``flow/eco_scenes.tcl``) after the first, at
++2.4 ps on ``res_tdata[37]`` by the stage's own timing, because the rounds ended once the ports met zero,
+not the margin. Another round changed nothing, and a report of that port before and after each step of
+the round shows where the slack went (layout session, SS, ``res_tdata[37]``)::
+
+    before setup repair   +40.1 ps    hold TT -32.4 ps, FF -17.2 ps
+    after setup repair    +58.9 ps
+    after hold repair      +2.1 ps    hold TT +13.3 ps, FF +15.8 ps
+    after routing          +2.4 ps
+
+Hold repair put two hold cells on the path, one after the first inverter of ``u_result.show[2]``, whose
+select reaches every bit, and one after the bit's multiplexer. The repair keeps setup in the timing mode of
+the corner whose hold it mends, and each corner is a mode of its own there, so at TT, where the path has
++135.7 ps, it padded the slow corner's longest path. The hold misses are on the short branches: the value
+registers straight into the multiplexer, and the select into the bits beside ``u_result``. A setup margin
+of 105 or 150 ps for the hold repair gave the same cells as 25 ps, so the margin does not steer it.
+
+Holding the multiplexers' output nets alone during hold repair (set_dont_touch) moved the padding onto the
+multiplexers' inputs, but then onto the shared select nets and between the two multiplexer stages:
++9.5 ps at ``res_tdata[19]``. Holding every net of the cones but the value registers' own left the select
+paths of the near bits without padding (hold -13.3 ps at TT on ``res_tdata[3]``). The fix kept works path
+by path: after the hold repair, each setup path under the margin into the result outputs, at any corner,
+loses the hold cells on it; the paths still under the margin are held, and hold is repaired again, up to
+three passes. The rounds then go on until the ports' worst setup reaches 22 ps (``scene_slow_path_ports``
+and ``scene_setup_floor``, set in ``flow/1200_lp/eco_scenes.tcl`` and unset for every other level). At a
+margin of 32 ps with a floor of 28 ps the passes took 23 to 30 hold cells off each time and hold repair
+put as many back on other paths, ending at +5.5 ps, so the margin stays 25 ps.
+
+Run power-03 (commit 82898f1) laid out all three levels again: the partitions' DEFs equal run power-02's
+(lane 51fd87dc84d26326, ingest 78a3e6b67a5efc5c, sha256), and release 2.0's top, laid out again with the
+changed stage script, gives its routed DEF of the release run (36c8ed6aad9f4d6b). The top's stage log::
+
+    eco scenes: pass 1 took 7 hold cells off setup paths under 25 ps and holds 6 nets and 5 cells
+    eco scenes round 1: ... ports' worst setup 10.1 ps, hold 1.2 ps
+    eco scenes round 2: ... ports' worst setup 19.2 ps, hold 1.2 ps
+    eco scenes round 3: ... ports' worst setup 18.7 ps, hold 1.2 ps
+
+The 18.7 ps of the last rounds is the ingest's pin ``u_ingest/ev_tdata[50]``; the result outputs read
++23.5 ps at SS there. Flat timing read on the layout's own parasitics (``make GRADE=1200_lp flat-timing
+clock-insertion`` with the top's run pointed at ``build/1200_lp/pewter_ttc/final``, and the partitions'
+sign-off runs of run power-02, whose DEFs are unchanged)::
+
+    flat func  SS setup      8.3 ps (total       0.0)  hold     13.5 ps (total       0.0)
+    flat func  FF setup    155.6 ps (total       0.0)  hold      4.7 ps (total       0.0)
+    flat shift SS setup    784.8 ps (total       0.0)  hold     13.6 ps (total       0.0)
+    flat shift FF setup    807.1 ps (total       0.0)  hold      7.0 ps (total       0.0)
+    core_clk   36627 pins  insertion  564.6 ps (limit 595.0) at u_ingest/u_receive.last_pixel[2]$_DFFE_PP_/CLK  mean  520.3 ps ... skew  93.8 ps (limit 100.0)  pass
+
+The top's sign-off run on this layout (``signoff run signoff/pewter_ttc_1200_lp.toml --record -j 4``) passed 30
+checks and failed ``levels`` alone, since the partitions' GDS files were written again after their
+sign-off runs of run power-02 and those runs were not repeated; its power therefore leaves both
+partitions out (122.16 mW, which with run power-02's 4 x 15.376 and 6.826 mW gives 190.49 mW, as before).
+Its row in ``runs/signoff.csv`` was taken out again, since the run did not pass. Its figures: setup at SS +13.5 ps at ``band_data[11]`` (from lane
+3's ``band_valid``), the result outputs +26.8 ps at ``res_tdata[5]`` (from +2.8 ps), hold at TT +7.3 ps
+at ``res_tdata[38]``, at SS +24.3 ps and at FF +9.2 ps. The release run at this commit signs off every
+level afresh (``runs/release-2.1.rst``).
+
+Power recovery at the top was tried on this layout in a session of its own: ``repair_timing
+-recover_power 100 -setup_margin 25 -hold_margin 5`` on the three corners' modes resized 6,392 cells for
+-0.2% of area, cost slack, and was taken back by the repair itself, since ``band_data[11]`` stands under
+the margin already (+5.6 ps there). The clock trees and the repair buffers of the partitions were not
+recovered: each change there lays out the top again and signs off all three levels, and the goals are met
+with 0.42 mW (lane), 1.07 mW (ingest) and 5.5 mW (top) to spare.
