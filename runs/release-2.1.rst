@@ -10,7 +10,8 @@ GDS, ran the ECO of release 1.1, laid out release 2.0's three levels in ``build/
 project's own checks of the four releases, release 1.x's flat port timing without the reconvergence
 credit, and the hand-off views of every release: ``make handoff`` (1.1), ``make handoff-1.0``, ``make
 handoff-grade-1200`` (2.0) and ``make handoff-power-1200`` (2.1). Nothing else ran on the machine during
-it. The commits after 82898f1 change documents and records only.
+it. ``.ci/run`` then ran on a clean clone of the same commit with an empty HOME, on an otherwise idle
+machine, and passed in 916 s. The commits after 82898f1 change documents and records only.
 
 Sign-off verdicts
 -----------------
