@@ -35,7 +35,8 @@ missed requirement, and minor where it costs area, margin or a figure.
        N+1 and the other frame N+2, and a 35th directory entry was needed.
      - serious
      - The first beat of frame N+2 is taken only after frame N's correlation
-       has ended, its record has been sent and its sum SRAM cleared.
+       has ended, its record has left the ingest and its sum SRAM has been
+       cleared.
      - ``+test=dump_arrival``, ``+test=workload``
    * - R2
      - The ``lite_clk`` divider took the core reset, so a core reset stopped

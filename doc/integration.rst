@@ -162,9 +162,9 @@ to the engine's pin may take up to 376 ps after its clock edge. The
 constraints time it with the neighbours' lead in each corner, in the
 functional mode.
 
-``lite_phase`` must keep toggling whenever the registers are used or
-``lite_rst_n`` is asserted, and through a core reset. It needs no reset, and
-``lite_clk`` is valid one cycle after ``lite_phase`` starts to toggle.
+The interface specification (Clocks and resets) states when ``lite_phase``
+must toggle. It needs no reset, and ``lite_clk`` is valid one cycle after
+``lite_phase`` starts to toggle.
 
 Resets
 ------

@@ -91,9 +91,11 @@ Frames are numbered from 0 after the end of a core reset, modulo 2\ :sup:`32`.
 ``ev_tready`` is low during a core reset and until the band and sum memories
 have been cleared after it (``STATUS.READY``). It also falls while the input
 waits for a free region-sum memory, a directory entry or ring space, as
-described under Flow control. The input takes at most one beat in four
-cycles, because every event is added into a single-port region-sum memory by a
-read and a write.
+described under Flow control. While the input is free, ``ev_tready`` is high
+in every other cycle. The input holds two beats and spends four cycles on each,
+because every event is added into a single-port region-sum memory by a read and
+a write. After a pause it can take a second beat two cycles after the first,
+and from then on at most one beat in four cycles.
 
 Correlation
 -----------
@@ -148,7 +150,8 @@ Band record, 1,033 beats:
 Beat          Bits      Content
 ============  ========  ==============================================================
 0             [7:0]     8'h02, record type
-0             [8]       1 if any accumulator of the window saturated
+0             [8]       1 if a fold's sum passed 2\ :sup:`32`-1 in any accumulator of the
+                        window (a sum of exactly 2\ :sup:`32`-1 does not set it)
 0             [15:9]    0
 0             [28:16]   window length W, 1 to 4,096
 0             [31:29]   0
@@ -163,8 +166,14 @@ Registers
 
 The registers sit on ``lite_clk`` and answer AXI4-Lite requests. A write
 needs ``csr_awvalid`` and ``csr_wvalid`` together, and ``csr_awready`` and
-``csr_wready`` are then asserted together for one cycle. One write and one read
-can be outstanding at once. A read or write of an address outside the map
+``csr_wready`` are then asserted together for one cycle. ``csr_arready`` is
+asserted for one cycle in answer to ``csr_arvalid``. ``csr_awready`` and
+``csr_wready`` rise at the second ``lite_clk`` edge after ``csr_awvalid`` and
+``csr_wvalid`` are both presented, and ``csr_arready`` at the second after
+``csr_arvalid``, but not before the edge after the previous response of the
+same kind has been taken. ``csr_bvalid`` and ``csr_rvalid`` rise at the edge of
+the request's handshake. One write and one read can be outstanding at once.
+Address bits [1:0] are ignored. A read or write of an address outside the map
 returns SLVERR (2'b10) and a read of it returns 0. A write to a read-only
 register is ignored and returns OKAY. ``csr_wstrb`` selects the bytes written.
 
@@ -180,17 +189,18 @@ strobes. A write to a read-only register changes nothing, so a read of ``ID``,
 it. ``STATUS`` and the counters are read from the core domain as they stand in
 the ``core_clk`` cycle that ends at that edge, so a change made at the edge
 itself is not included. No read changes a register, and no field is cleared or
-set by writing a one. A window's length is taken from ``WINDOW`` when the
-correlation of its first frame starts. A write stored at that edge or later
-applies from the next window, and the band record gives the length that was
-taken.
+set by writing a one. A window's length is taken from ``WINDOW`` as it stands
+in the ``core_clk`` cycle that ends at the edge at which ``BUSY`` rises for the
+window's first frame. A write stored at that edge or later applies from the
+next window, and the band record gives the length that was taken.
 
 =======  ==============  =====  ===========  =====================================================
 Offset   Name            Type   Reset        Fields
 =======  ==============  =====  ===========  =====================================================
 0x00     ``ID``          RO     0x5054_5443  constant
 0x04     ``WINDOW``      RW     0x0000_03FF  [11:0] LENGTH, window length minus one; [31:12] read 0
-0x08     ``STATUS``      RO     0            [0] READY, [1] BUSY, [2] DUMP, [8:3] RETAINED
+0x08     ``STATUS``      RO     0            [0] READY, [1] BUSY, [2] DUMP, [8:3] RETAINED;
+                                             [31:9] read 0
 0x0C     ``FRAMES``      RO     0            frames received, modulo 2\ :sup:`32`
 0x10     ``DROPS``       RO     0            events dropped, saturating
 0x14     ``EVICTIONS``   RO     0            frames evicted, saturating
@@ -232,26 +242,66 @@ its first beat, so after a beat without an accepted event at the start of a
 frame its ``RETAINED`` reads one higher than the rule gives, until the frame's
 first accepted event or its end.
 
+A counter or ``STATUS`` field changes at a ``core_clk`` edge no later than the
+table gives, counted from the edge of the port event behind it: a handshake,
+or the edge from which ``res_tvalid`` presents a result beat. A read includes
+the change when its ``csr_arready`` rises at a later edge. While the input
+waits for ring space, the beats that it has taken (at most two) wait with it,
+and the figures counted from an input handshake grow by the wait.
+
+=============  ====================================  ====================================================
+Field          Change                                At the latest
+=============  ====================================  ====================================================
+``DROPS``      an event dropped                      6 cycles after the handshake of its beat
+``FRAMES``     a frame received                      7 cycles after the handshake of its last beat
+``RETAINED``   the incoming frame counted            6 cycles after the handshake of the beat with its
+                                                     first accepted event, or 8 after its last beat if
+                                                     it has none
+``RETAINED``   frame N-32 released at the end of     before the header of frame N's record is presented
+               frame N's correlation
+``RETAINED``   a frame evicted                       at the same edge as ``EVICTIONS``
+``EVICTIONS``  a frame evicted                       7 cycles after the handshake of the beat whose
+                                                     event needs the word, or 2 cycles after the header
+                                                     of the record of the correlation that the eviction
+                                                     waits for is presented, whichever is later, and 4
+                                                     cycles after the eviction before it
+``BUSY``       rises for frame N                     9 cycles after the handshake of frame N's last
+                                                     beat, when the header of frame N-1's record is
+                                                     presented, and after a window end 1 cycle after
+                                                     the band record's last beat is presented,
+                                                     whichever is latest
+``BUSY``       falls at the end of frame N's         before the header of frame N's record is presented
+               correlation
+``DUMP``       rises                                 before the band record's header is presented
+``DUMP``       falls                                 before the band record's last beat is presented
+``WINDOWS``    a window counted                      before the band record's last beat is presented
+``READY``      rises after a core reset              1 cycle before ``ev_tready`` first rises
+=============  ====================================  ====================================================
+
+Between two correlations ``BUSY`` can be 0 for a single cycle, so a read need
+not see it fall.
+
 Flow control
 ------------
 
 The ingest keeps a directory of 34 frames: the incoming frame, the current
 frame and 32 earlier frames. A frame starts on a ring word boundary and takes
 ceil(events/2) words. The ingest takes the first beat of frame N+2 only after
-the correlation of frame N has ended, the frame record of frame N has been
-sent and the region-sum memory of frame N has been read out and cleared. Until
-then ``ev_tready`` is low.
+the correlation of frame N has ended, the frame record of frame N has left the
+ingest (its last beats may still wait in the result stage's 8-beat queue) and
+the region-sum memory of frame N has been read out and cleared. Until then
+``ev_tready`` is low.
 
 When the correlation of frame N has ended, frame N-32 is released, because no
 later job reads it. A frame is written only into ring words that no retained
-frame holds. When the incoming frame reaches a word that a retained frame
-holds, ``ev_tready`` falls, and the ingest waits until no correlation runs and
-no complete frame waits for its job. If the incoming frame still does not fit,
-the oldest retained frames are evicted one at a time and counted in
-``EVICTIONS``. No job runs or waits while frames are evicted, so no frame that
-a job reads is evicted. The correlation of frame N starts when frame N is complete
-and that of frame N-1 has ended, and, after a window end, when the band record
-has been read out.
+frame holds. When an accepted event of the incoming frame needs a word that a
+retained frame holds, ``ev_tready`` falls, and the ingest waits until no
+correlation runs and no complete frame waits for its job. If the incoming frame
+still does not fit, the oldest retained frames are evicted one at a time and
+counted in ``EVICTIONS``. No job runs or waits while frames are evicted, so no
+frame that a job reads is evicted. The correlation of frame N starts when frame
+N is complete and that of frame N-1 has ended, and, after a window end, when
+the band record has been read out.
 
 The output waits on ``res_tready`` in the usual AXI4-Stream way.
 ``res_tvalid``, ``res_tdata`` and ``res_tlast`` are held until accepted.
@@ -268,10 +318,14 @@ master. ``lite_phase`` therefore leads the master's clock by one ``core_clk``
 cycle and is its inverse. A plain copy of the master's clock gives ``lite_clk``
 the opposite phase, and every ``csr_`` path then keeps 63 ps inside the engine
 instead of 1,004 ps. ``lite_phase`` must toggle on every ``core_clk`` cycle
-whenever the registers are used or reset.
+while an AXI4-Lite request is in progress or ``lite_rst_n`` is asserted. The
+core does not need ``lite_clk``.
 
 Both resets are asserted low and asynchronous at the pins, and each is
-synchronized on its own clock inside the engine.
+synchronized on its own clock inside the engine. After power-up, as after scan,
+a core reset and a lite reset must be applied before their domain is used. The
+core may run before the first lite reset, and a window that starts before it
+may have any length from 1 to 4,096.
 
 =================  ==================================  ===================================================
 Reset              Minimum length                      Effect
@@ -291,16 +345,18 @@ core reset, and they stay 0 after it until the first result beat is presented.
 During a lite reset, ``csr_awready``, ``csr_wready``, ``csr_arready``,
 ``csr_bvalid`` and ``csr_rvalid`` are 0. Both resets may be asserted together,
 in any order and at any cycle. A core reset leaves the registers' AXI4-Lite
-side untouched, so a register access in progress completes, and a read of a
-core-domain register during the core reset returns 0. Every frame taken
+side untouched, so a register access in progress completes. A read of a
+core-domain register that takes its value 7 or more ``core_clk`` cycles after
+``core_rst_n`` falls, until the reset ends, returns 0, and an earlier one may
+return the value from before the reset. Every frame taken
 before a core reset, complete or not, is discarded without a record. A
 register request whose response has not been accepted when a lite reset begins
 gets no response, and ``WINDOW`` and ``SCRATCH`` then hold their reset values
 whether or not its write was stored. A request presented during a reset or in
 the first cycle after it waits with its ready low and is then taken normally.
 For the registers the ready rises at most 6 ``lite_clk`` edges after
-``lite_rst_n`` rises, and for the events ``ev_tready`` rises once the memories
-have been cleared.
+``lite_rst_n`` rises, and ``ev_tready`` rises once the memories have been
+cleared, at most 273 ``core_clk`` cycles after ``core_rst_n`` rises.
 
 Scan
 ----
@@ -421,9 +477,9 @@ Band reads. ``band_rd_index`` is {lag-1 [4:0], pair [4:0]}. The lane with
 band memories, returns them on ``band_data`` ({region 2·pair+1, region 2·pair})
 with ``band_valid`` exactly 4 cycles after the read on its port, and writes zero
 into the word on the cycle after the read. The other lanes ignore the read.
-``band_saturated`` rises when a fold saturates an accumulator and falls at the
-lane's next band read, so the ingest samples it for the band record's header
-before the first read of a dump.
+``band_saturated`` rises when a fold's sum passes 2\ :sup:`32`-1 and falls at
+the lane's next band read, so the ingest samples it for the band record's
+header before the first read of a dump.
 The ingest sends band reads only while no job runs, and at most one every
 two cycles to one lane. The top ORs the four lanes' ``band_valid`` and
 ``band_data``, registers the result once and passes it to the ingest.

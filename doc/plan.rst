@@ -189,11 +189,12 @@ Flow control and eviction
 -------------------------
 
 The ingest takes the first beat of frame N+2 only after the correlation of
-frame N has ended, frame N's record has been sent, and frame N's region-sum
-SRAM has been read out and cleared. One complete frame can then wait beside the
-current one, and two region-sum SRAMs and 34 directory entries are always
-enough. When the correlation of frame N ends, frame N-32 is released, because
-no later job reads it.
+frame N has ended, frame N's record has left the ingest, and frame N's
+region-sum SRAM has been read out and cleared (interface specification, Flow
+control). One complete frame can then wait beside the current one, and two
+region-sum SRAMs and 34 directory entries are always enough. When the
+correlation of frame N ends, frame N-32 is released, because no later job reads
+it.
 
 A frame's directory entry is written when the frame completes and cleared when
 the frame is released or evicted, and a job reads 33 entries, one a cycle. The
@@ -205,15 +206,15 @@ stood before it. A completion and a release in the same cycle work on
 different entries and leave the count of retained frames unchanged, and an
 assertion checks that every release and eviction takes the oldest frame.
 
-Frames are written only into words that no retained frame holds. When the
-incoming frame reaches a held word, ``ev_tready`` falls. The ingest then waits
-until no correlation runs and no complete frame waits for its job, and if the
-frame still does not fit, it evicts the oldest retained frames one at a time.
-So no frame that a job reads or will read is evicted, and the result does not
-depend on when the input arrives. A frame of at most 4,096 events takes at most
-2,048 words and always fits beside its lag 1 frame, so the ring cannot
-deadlock. A lag whose frame is absent is skipped and its pair count is not
-incremented.
+Frames are written only into words that no retained frame holds. When an
+accepted event of the incoming frame needs a held word, ``ev_tready`` falls.
+The ingest then waits until no correlation runs and no complete frame waits for
+its job, and if the frame still does not fit, it evicts the oldest retained
+frames one at a time. So no frame that a job reads or will read is evicted, and
+the result does not depend on when the input arrives. A frame of at most 4,096
+events takes at most 2,048 words and always fits beside its lag 1 frame, so the
+ring cannot deadlock. A lag whose frame is absent is skipped and its pair count
+is not incremented.
 
 With 240-event frames at the full input rate nothing is evicted. After frame
 N's correlation ends and N-32 is released, the ring holds frames N-31 to N+1
@@ -255,8 +256,8 @@ of zero into the same word, so the 1,024 accumulator beats take about 2,048
 cycles and the record about 2,070. The next correlation waits for the readout,
 so a window-end frame costs about 4,160 cycles, and with a window of one frame
 every frame does. When frame N ends a window, frame N+2 is taken once frame N's
-record has been sent, and frame N+3 waits until frame N+1's correlation has
-ended after the readout.
+record has left the ingest, and frame N+3 waits until frame N+1's correlation
+has ended after the readout.
 
 The sustained workload (``+test=workload``) and the all-match workload
 (``+test=allmatch``) print the frame cycles and hold them to 2,200, and
@@ -323,7 +324,8 @@ that has not been cleared.
 
 The lite reset follows the same chain on ``lite_clk`` and needs 4 ``lite_clk``
 cycles by the same count. The specified 8 leave 4. ``lite_phase`` must toggle
-throughout, because a stopped ``lite_clk`` would not move the reset through its
+while the reset is asserted (interface specification, Clocks and resets),
+because a stopped ``lite_clk`` would not move the reset through its
 synchronizer. Because the outputs are registered, ``ev_tready``,
 ``res_tvalid`` and the AXI4-Lite ready and valid outputs fall up to 6 cycles of
 their own clock after the reset is asserted at the pin. The reset testbench
