@@ -6,9 +6,11 @@ module pewter_clock_phase (
 
   logic phase_q;
 
-  // no reset, so the divided clock runs through both resets
+  // No reset, so the divided clock runs through both resets. The blocking assignment makes
+  // lite_clk rise in the same simulation step as clk, ahead of the core registers' updates, as
+  // in the silicon; it synthesizes to the same register.
   always_ff @(posedge clk) begin
-    phase_q <= phase;
+    phase_q = phase;
   end
 
   // the generated clock is defined on this buffer's output, not on the register

@@ -232,6 +232,7 @@ module pewter_ingest
   pewter_ingest_sums u_sums (
     .clk            (core_clk),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .update_read    (update_read),
     .update_bank    (update_bank),
     .update_region  (update_region),
@@ -277,6 +278,7 @@ module pewter_ingest
   pewter_ingest_packer u_packer (
     .clk            (core_clk),
     .reset_n        (core_reset_n),
+    .scan_en        (scan_en),
     .send_allowed   (res_tready_q),
     .res_tdata      (res_tdata),
     .res_tlast      (res_tlast),

@@ -176,18 +176,33 @@ module pewter_ingest_directory
     end
   end
 
+`ifndef SYNTHESIS
+  // A scan shift leaves a random state too, while scan mode holds the reset off, so scan_en
+  // disarms the checks until the reset that must follow scan has run its eight cycles.
+  // Capture cycles always follow a shift.
+  logic scan_disarmed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_disarmed <= 1'b1;
+    end else if (reset_cycles[3]) begin
+      scan_disarmed <= 1'b0;
+    end
+  end
+
   // the released or evicted frame is always the oldest one
   always_ff @(posedge clk) begin
-    if (checks_armed && reset_n && operation_hit) begin
+    if (checks_armed && !scan_disarmed && reset_n && operation_hit) begin
       assert (operation_index == oldest_index);
     end
   end
 
   // a frame of at most 4,096 events fits beside its lag 1 frame, so eviction never runs dry
   always_ff @(posedge clk) begin
-    if (checks_armed && reset_n && space_wait && correlation_idle && !operation_valid && !count_valid && !return_valid) begin
+    if (checks_armed && !scan_disarmed && reset_n && space_wait && correlation_idle && !operation_valid && !count_valid && !return_valid) begin
       assert (complete_retained > 6'd1);
     end
   end
+`endif
 
 endmodule

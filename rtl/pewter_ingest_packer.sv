@@ -3,6 +3,7 @@ module pewter_ingest_packer
 (
   input  logic                         clk,
   input  logic                         reset_n,
+  input  logic                         scan_en,
 
   // registered permission from the result stage
   input  logic                         send_allowed,
@@ -377,11 +378,26 @@ module pewter_ingest_packer
     end
   end
 
+`ifndef SYNTHESIS
+  // A scan shift leaves a random state too, while scan mode holds the reset off, so scan_en
+  // disarms the checks until the reset that must follow scan has run its eight cycles.
+  // Capture cycles always follow a shift.
+  logic scan_disarmed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (checks_armed && reset_n) begin
+    if (scan_en) begin
+      scan_disarmed <= 1'b1;
+    end else if (reset_cycles[3]) begin
+      scan_disarmed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !scan_disarmed && reset_n) begin
       assert (!(band_valid && queue_count == 3'(QUEUE_DEPTH)));
       assert (!(record_push && records == 2'd2 && !record_done));
     end
   end
+`endif
 
 endmodule

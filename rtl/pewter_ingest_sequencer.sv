@@ -276,11 +276,26 @@ module pewter_ingest_sequencer
     end
   end
 
+`ifndef SYNTHESIS
+  // A scan shift leaves a random state too, while scan mode holds the reset off, so scan_en
+  // disarms the checks until the reset that must follow scan has run its eight cycles.
+  // Capture cycles always follow a shift.
+  logic scan_disarmed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (checks_armed && reset_n) begin
+    if (scan_en) begin
+      scan_disarmed <= 1'b1;
+    end else if (reset_cycles[3]) begin
+      scan_disarmed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !scan_disarmed && reset_n) begin
       assert (!(pair_step && pair_shift));
       assert (!(frame_complete && waiting == 2'd3));
     end
   end
+`endif
 
 endmodule

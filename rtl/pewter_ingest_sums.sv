@@ -3,6 +3,7 @@ module pewter_ingest_sums
 (
   input  logic                       clk,
   input  logic                       reset_n,
+  input  logic                       scan_en,
 
   // event update, read now and written in the next cycle
   input  logic                       update_read,
@@ -114,13 +115,28 @@ module pewter_ingest_sums
       .read_data  (read_data[bank])
     );
 
+`ifndef SYNTHESIS
+    // A scan shift leaves a random state too, while scan mode holds the reset off, so scan_en
+    // disarms the checks until the reset that must follow scan has run its eight cycles.
+    // Capture cycles always follow a shift.
+    logic scan_disarmed = 1'b0;
+
+    always_ff @(posedge clk) begin
+      if (scan_en) begin
+        scan_disarmed <= 1'b1;
+      end else if (reset_cycles[3]) begin
+        scan_disarmed <= 1'b0;
+      end
+    end
+
     // the update and the readout always work on different frames
     always_ff @(posedge clk) begin
-      if (checks_armed && reset_n && sweep_done) begin
+      if (checks_armed && !scan_disarmed && reset_n && sweep_done) begin
         assert (!(readout_here && (update_here || write_here)));
         assert (!(update_here && write_here));
       end
     end
+`endif
   end
 
 endmodule

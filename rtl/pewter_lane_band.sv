@@ -155,9 +155,24 @@ module pewter_lane_band
     end
   end
 
+`ifndef SYNTHESIS
+  // A scan shift leaves a random state too, while scan mode holds the reset off, so scan_en
+  // disarms the checks until the reset that must follow scan has run its eight cycles.
+  // Capture cycles always follow a shift.
+  logic scan_disarmed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_disarmed <= 1'b1;
+    end else if (reset_cycles[3]) begin
+      scan_disarmed <= 1'b0;
+    end
+  end
+
   // one access a cycle on the memories
-  fold_write_clear: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !(fold_valid && write_valid));
-  band_read_clear: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !((read_pending || clear_pending) && (fold_valid || write_valid || clearing)));
+  fold_write_clear: assert property (@(posedge clk) disable iff (!checks_armed || scan_disarmed || rst_n !== 1'b1) !(fold_valid && write_valid));
+  band_read_clear: assert property (@(posedge clk) disable iff (!checks_armed || scan_disarmed || rst_n !== 1'b1) !((read_pending || clear_pending) && (fold_valid || write_valid || clearing)));
+`endif
 
   // memory port; the sweep, band reads and folds never overlap in normal operation
   always_comb begin

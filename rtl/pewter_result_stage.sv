@@ -163,15 +163,30 @@ module pewter_result_stage
     end
   end
 
+`ifndef SYNTHESIS
+  // A scan shift leaves a random state too, while scan mode holds the reset off, so scan_en
+  // disarms the checks until the reset that must follow scan has run its eight cycles.
+  // Capture cycles always follow a shift.
+  logic scan_disarmed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_disarmed <= 1'b1;
+    end else if (reset_cycles[3]) begin
+      scan_disarmed <= 1'b0;
+    end
+  end
+
   // checks
-  overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !entry_push || !full || entry_pop);
-  capacity: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) occupancy <= FILL_WIDTH'(DEPTH));
-  skid_behind_output: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !skid_valid || out_tvalid);
-  output_held: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+  overflow: assert property (@(posedge clk) disable iff (!checks_armed || scan_disarmed || rst_n !== 1'b1) !entry_push || !full || entry_pop);
+  capacity: assert property (@(posedge clk) disable iff (!checks_armed || scan_disarmed || rst_n !== 1'b1) occupancy <= FILL_WIDTH'(DEPTH));
+  skid_behind_output: assert property (@(posedge clk) disable iff (!checks_armed || scan_disarmed || rst_n !== 1'b1) !skid_valid || out_tvalid);
+  output_held: assert property (@(posedge clk) disable iff (!checks_armed || scan_disarmed || rst_n !== 1'b1)
     out_tvalid && !out_tready |=> out_tvalid && $stable(out_tdata) && $stable(out_tlast));
-  no_bubble: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+  no_bubble: assert property (@(posedge clk) disable iff (!checks_armed || scan_disarmed || rst_n !== 1'b1)
     out_free && (skid_valid || source_valid) |=> out_tvalid);
-  beats_conserved: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
+  beats_conserved: assert property (@(posedge clk) disable iff (!checks_armed || scan_disarmed || rst_n !== 1'b1)
     $past(rst_n) |-> occupancy == $past(occupancy) + FILL_WIDTH'($past(in_tvalid)) - FILL_WIDTH'($past(out_tvalid && out_tready)));
+`endif
 
 endmodule

@@ -115,7 +115,22 @@ module pewter_ring_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // A scan shift leaves a random state too, while scan mode holds the reset off, so scan_en
+  // disarms the checks until the reset that must follow scan has run its eight cycles.
+  // Capture cycles always follow a shift.
+  logic scan_disarmed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (scan_en) begin
+      scan_disarmed <= 1'b1;
+    end else if (reset_cycles[3]) begin
+      scan_disarmed <= 1'b0;
+    end
+  end
+
   // checks
-  overflow: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1) !entry_push || !full || entry_pop);
+  overflow: assert property (@(posedge clk) disable iff (!checks_armed || scan_disarmed || rst_n !== 1'b1) !entry_push || !full || entry_pop);
+`endif
 
 endmodule
