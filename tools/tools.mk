@@ -13,6 +13,9 @@ KIT_NETLIST_MODELS := $(KIT_CELL_MODELS) \
 # four-state simulation: $(call simulate,FILELIST,TOP,SEED,PLUSARGS)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads 1 $(4)
 
+# the simulator's report of a failed assertion, which a fault run looks for in its log
+SIMULATE_ASSERTION_FAILED := assertion failed
+
 # lint only: $(call lint,FILELIST,TOP)
 lint = poppy sim -f $(1) --top $(2) --lint-only
 
