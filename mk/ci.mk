@@ -20,11 +20,11 @@ $(addprefix early-,$(EARLY_LEVELS)): early-%: $(SYNTH_BUILD)/%/synth_report.txt
 # levels, the lane on its placed layout, the function checks of its engine (lock, design, bench, coverage,
 # mutants), the lockstep bench against release 2.0 and the SRAM edge count. Of the earlier releases it keeps
 # release 1.1's function checks (lock, design, bench), the ring latency run and the unit benches of the ingest
-# and the result stage.
+# and the result stage, and every release's RTL runs the engine bench (scan shift, reads at a change).
 CI_OUT := build/ci
 
 .PHONY: ci ci-function ci-eco-function ci-placed-equiv ci-early-grade
-ci: ci-power-1200 lockstep sram-x-bench ci-eco-function ring-latency ingest-test result-compare
+ci: ci-power-1200 lockstep sram-x-bench ci-eco-function ring-latency ingest-test result-compare engine-bench
 
 ci-early-grade: $(addprefix early-,$(EARLY_LEVELS))
 

@@ -15,7 +15,8 @@ SIGNOFF_LOCK_pewter_ttc = $(SIGNOFF_ENGINE_LOCK)
 SIGNOFF_LOCK_pewter_ttc_eco = $(SIGNOFF_ENGINE_LOCK)
 
 .PHONY: signoff signoff-levels own-checks vt-share $(addprefix signoff-,$(SIGNOFF_LEVELS) $(ECO_LEVELS))
-signoff: own-checks eco-own-checks handoff handoff-1.0 signoff-grade-1200 signoff-power-1200 flat-virtual-release
+signoff: own-checks eco-own-checks handoff handoff-1.0 signoff-grade-1200 signoff-power-1200 flat-virtual-release \
+  engine-bench
 
 # release 1.x's flat port timing without the reconvergence credit (mk/flow_top.mk)
 .PHONY: flat-virtual-release
