@@ -13,7 +13,10 @@ root delay. R23 to R33 were found when the changed clock plan (neighbours at
 the cap, root delay, per-corner lead) was reviewed against the requirements
 alone, by working cases through it. R34 was found after release 1.0 by
 reading the RTL against the interface specification, and is fixed by an ECO in
-release 1.1, which leaves release 1.0 as it was signed off.
+release 1.1, which leaves release 1.0 as it was signed off. R35 and R36 were
+found after release 2.1 by simulating the engine's RTL in scan shift and by
+reading registers at the edge of a change. Both concern the RTL as a
+simulation model, and their mends leave every release's netlists unchanged.
 
 Severity is serious where the case gives a wrong result, a deadlock or a
 missed requirement, and minor where it costs area, margin or a figure.
@@ -362,6 +365,33 @@ missed requirement, and minor where it costs area, margin or a figure.
        each such beat; ``make eco-bench``, in which it passes on the patched
        RTL and fails on ``RETAINED`` with release 1.0's RTL and with its
        routed ingest; ``make eco-bench-netlist`` on the changed ingest
+   * - R35
+     - Both resets, three frames, then 2,000 cycles of scan shift with random
+       ``scan_in`` and the functional clock. The checks were disarmed only
+       while their reset was asserted, and scan mode holds the reset off, so
+       they judged the shifted state. In release 2.1, whose result stage
+       loads its output entries in every shift cycle with the gates open,
+       ``idle_output_held`` fired in the first shift cycles.
+     - serious
+     - ``scan_en`` disarms every unit's checks until the reset that must
+       follow scan has run eight cycles at the unit, and release 2.1's SRAM
+       wrapper and lane band checks in the same way. The disarm register
+       stands with the checks outside synthesis.
+     - ``make engine-bench`` (``scan_shift`` on every release's RTL; fails
+       on release 2.1 with ``tests/faults/checks_through_scan.patch``)
+   * - R36
+     - A ``STATUS`` read whose ``csr_arready`` rises at the ``core_clk`` edge
+       at which ``RETAINED`` moves from 16 to 17. The RTL returned 17, one
+       core cycle later than the interface gives, because the simulated
+       ``lite_clk`` rose only after the core registers of that edge
+       had updated. Every read of ``STATUS`` or a counter that met a change at
+       its edge differed in the same way.
+     - serious
+     - The phase register takes a blocking assignment, which synthesizes to
+       the same flop, so that ``lite_clk`` rises in the same simulation step
+       as ``core_clk``.
+     - ``make engine-bench`` (``read_edge`` on every release's RTL; fails on
+       ``tests/faults/lite_clk_after_core.patch``)
 
 Speed grade 1.2 GHz
 -------------------

@@ -276,7 +276,13 @@ register of ``lite_phase`` without reset placed beside the clock pin, so it has
 half the frequency of ``core_clk`` and the phase that the AXI4-Lite master
 sets. It runs through both resets. The register's output feeds the ingest's
 ``lite_clk`` pin and nothing else. Transfers between the two clocks are timed
-as synchronous paths and need no synchronizer.
+as synchronous paths and need no synchronizer. The register takes a blocking
+assignment in the RTL, which synthesizes to the same flop, so that in
+simulation ``lite_clk`` rises in the same step as ``core_clk``, before the
+core registers of that edge update. A register read then takes ``STATUS`` and
+the counters from before the shared edge, as the timed design does, whose
+hold is closed on those paths. The engine bench (``make engine-bench``) holds every read made
+at an edge at which the value changes to the value from before that edge.
 
 =======  =================================  ==========================================
 Mode     Clocks                             Case analysis
@@ -360,6 +366,15 @@ engines shift together is left to the chip's test schedule. The longest chain
 
 The reset synchronizers are held inactive while ``scan_mode`` is 1, so that
 every flop shifts. A chain must not end on a synchronizer's first stage.
+
+Each unit's assertions are armed after eight cycles of its reset, so that a
+random power-up state cannot fire them. A shift leaves the same kind of state
+with the reset held off, so ``scan_en`` disarms them until the reset that must
+follow scan has run eight cycles at the unit. Capture cycles always follow a
+shift. The disarm register stands with the checks outside synthesis, and no
+netlist changes with it. The engine bench (``make engine-bench``) shifts
+random data for 2,000 cycles with the assertions on, then applies both resets
+and traffic, on every release's RTL.
 
 Clock gating
 ------------

@@ -1,7 +1,7 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit 78b8634, the last change under ``rtl/``. Two changes since the first
+The RTL is frozen at commit efba018, the last change under ``rtl/``. Three changes since the first
 freeze at e7f33c6 re-opened every level's sign-off, each with its reason:
 
 - 6690550 sets ``RETURN_DEPTH`` to 20, the depth that the plan's sizing rule picks (lane 19,748
@@ -9,6 +9,11 @@ freeze at e7f33c6 re-opened every level's sign-off, each with its reason:
 - 78b8634 registers ``res_tready`` at the east pins with a skid entry in the result stage, so that
   it no longer reaches the result queue's clock-gate enables, whose clock is early; run top-31
   missed flat setup on that path with the tree delayed at its root (``runs/top-31.rst``).
+- efba018 disarms every unit's checks from a scan shift until the reset that must follow it, and
+  gives the ``lite_clk`` phase register a blocking assignment, so that in simulation ``lite_clk``
+  rises ahead of the core registers of its edge. Both change the RTL as a simulation model only:
+  every synthesized netlist of the four releases is unchanged (``runs/model-01.rst``), and run
+  model-02 signed every configuration off again at 2fa71ee.
 
 At the freeze the testbench passes its fifteen items, coverage and the mutant bars pass at every
 level (30 of 30 and 20 of 20 mutants caught at the top, after de37db5 added a register access in

@@ -73,3 +73,5 @@ power-01,all,signoff,20.9,0,4.8,0,0,5372.9,power-01.rst,release 2.1 (RTL d23b0d4
 power-02,all,signoff,2.8,0,7.4,0,0,5402.4,power-01.rst,"release 2.1 at de674df: ingest clock pins one stage (about 28 ps) late; SIGNOFF PASS lane_1200_lp (33.0/11.5; 15.376 mW), ingest_1200_lp (48.2/6.4; 6.826 mW), ttc_1200_lp (2.8/7.4; 190.49 mW against goal 196 and 247.39 in release 2.0); flat func SS -14.2 (res_tdata[37], open)/+12.1 FF +139.9/+5.9; shift SS +785.4/+12.2 FF +807.3/+5.9; insertion 573.0 skew 92.8; lite 621.2/43.6"
 power-03,pewter_ttc,signoff,13.5,0,7.3,0,0,,power-01.rst,"release 2.1 top at 82898f1: hold cells off the result outputs' slow-corner setup paths, rounds on to 22 ps; top sign-off FAIL on levels only (partition GDS rewritten, partitions not signed off again): setup +13.5 (band_data[11]), result outputs +26.8 (from +2.8), hold TT +7.3; flat on the layout's parasitics func SS +8.3/+13.5 FF +155.6/+4.7 shift SS +784.8/+13.6 FF +807.1/+7.0; insertion 564.6 skew 93.8; release 2.0 top DEF unchanged"
 release-2.1,all,signoff,13.5,0,7.3,0,0,5403.3,release-2.1.rst,"make -j3 signoff --release from an empty build at 82898f1 (210.1 min): SIGNOFF PASS for all eleven configurations (1.0 lane ingest top; 1.1 ingest_eco top_eco; 2.0 lane_1200 ingest_1200 top_1200; 2.1 lane_1200_lp ingest_1200_lp top_1200_lp, power goals met, top 190.49 mW); own checks of the four releases pass; 2.1 flat func SS +9.8/+12.2 FF +153.9/+5.9 shift SS +785.4/+12.2 FF +807.3/+6.0; insertion 573.0 skew 92.8; four hand-offs equal; 1.x and 2.0 netlists and DEFs equal to release-2.0"
+model-01,all,rtl,,,,,,,model-01.rst,"RTL simulation model mended at efba018 (checks disarmed by scan_en until the reset after scan; lite_clk phase register with a blocking assignment); all ten synthesized netlists of releases 1.0 to 2.1 equal to 295d6b9; make engine-bench at 2fa71ee passes on every release and both faulty copies fail; before the mend read_edge failed on every release and scan_shift on 2.1"
+model-02,all,signoff,13.5,0,7.3,0,0,5403.3,model-01.rst,"make -j3 signoff --release from an empty build at 2fa71ee (205.1 min): SIGNOFF PASS for all eleven configurations, every figure line and survivor equal to release-2.1; own checks and engine bench pass; all ten netlists and all routed DEFs equal to release-2.1"
