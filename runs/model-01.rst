@@ -166,6 +166,9 @@ release-2.1 (release 1.0: lane 42573430085bcdd7, ingest 3aa4e623a40c9897, top 7d
 1.1: ingest 4c5fd3ccb1a5d0d0; 2.0: lane 91274d9732130839, ingest c51b63de04aa0e04, top
 36c8ed6aad9f4d6b; 2.1: lane 51fd87dc84d26326, ingest 78a3e6b67a5efc5c, top 90febbb5a7f32cea).
 
+``.ci/run`` then ran on a clean clone of 201f58c, whose code is that of 2fa71ee, with an empty
+HOME on an otherwise idle machine, and passed in 870 s, the engine bench included.
+
 Not done
 --------
 
