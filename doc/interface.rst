@@ -94,8 +94,9 @@ waits for a free region-sum memory, a directory entry or ring space, as
 described under Flow control. While the input is free, ``ev_tready`` is high
 in every other cycle. The input holds two beats and spends four cycles on each,
 because every event is added into a single-port region-sum memory by a read and
-a write. After a pause it can take a second beat two cycles after the first,
-and from then on at most one beat in four cycles.
+a write. Two beats are taken at least two cycles apart, and the first and last
+of any n beats in a row at least 4n - 6 cycles apart. Within that bound the
+cycle at which a beat is taken is free.
 
 Correlation
 -----------
@@ -260,8 +261,9 @@ Field          Change                                At the latest
 ``RETAINED``   frame N-32 released at the end of     before the header of frame N's record is presented
                frame N's correlation
 ``RETAINED``   a frame evicted                       at the same edge as ``EVICTIONS``
-``EVICTIONS``  a frame evicted                       7 cycles after the handshake of the beat whose
-                                                     event needs the word, or 2 cycles after the header
+``EVICTIONS``  a frame evicted                       8 cycles after the handshake of the beat whose
+                                                     event completes the word, or of the frame's last
+                                                     beat for a half word, or 2 cycles after the header
                                                      of the record of the correlation that the eviction
                                                      waits for is presented, whichever is later, and 4
                                                      cycles after the eviction before it
@@ -294,14 +296,15 @@ the region-sum memory of frame N has been read out and cleared. Until then
 
 When the correlation of frame N has ended, frame N-32 is released, because no
 later job reads it. A frame is written only into ring words that no retained
-frame holds. When an accepted event of the incoming frame needs a word that a
-retained frame holds, ``ev_tready`` falls, and the ingest waits until no
-correlation runs and no complete frame waits for its job. If the incoming frame
-still does not fit, the oldest retained frames are evicted one at a time and
-counted in ``EVICTIONS``. No job runs or waits while frames are evicted, so no
-frame that a job reads is evicted. The correlation of frame N starts when frame
-N is complete and that of frame N-1 has ended, and, after a window end, when
-the band record has been read out.
+frame holds. When the incoming frame must write a ring word that a retained
+frame holds (a word is written when its second event is accepted, or at the
+frame's end for a last half word), ``ev_tready`` falls, and the ingest waits
+until no correlation runs and no complete frame waits for its job. If the
+incoming frame still does not fit, the oldest retained frames are evicted one
+at a time and counted in ``EVICTIONS``. No job runs or waits while frames are
+evicted, so no frame that a job reads is evicted. The correlation of frame N
+starts when frame N is complete and that of frame N-1 has ended, and, after a
+window end, when the band record has been read out.
 
 The output waits on ``res_tready`` in the usual AXI4-Stream way.
 ``res_tvalid``, ``res_tdata`` and ``res_tlast`` are held until accepted.

@@ -206,15 +206,16 @@ stood before it. A completion and a release in the same cycle work on
 different entries and leave the count of retained frames unchanged, and an
 assertion checks that every release and eviction takes the oldest frame.
 
-Frames are written only into words that no retained frame holds. When an
-accepted event of the incoming frame needs a held word, ``ev_tready`` falls.
-The ingest then waits until no correlation runs and no complete frame waits for
-its job, and if the frame still does not fit, it evicts the oldest retained
-frames one at a time. So no frame that a job reads or will read is evicted, and
-the result does not depend on when the input arrives. A frame of at most 4,096
-events takes at most 2,048 words and always fits beside its lag 1 frame, so the
-ring cannot deadlock. A lag whose frame is absent is skipped and its pair count
-is not incremented.
+Frames are written only into words that no retained frame holds. When the
+incoming frame must write a ring word that a retained frame holds (a word is
+written when its second event is accepted, or at the frame's end for a last
+half word), ``ev_tready`` falls. The ingest then waits until no correlation
+runs and no complete frame waits for its job, and if the frame still does not
+fit, it evicts the oldest retained frames one at a time. So no frame that a job
+reads or will read is evicted, and the result does not depend on when the input
+arrives. A frame of at most 4,096 events takes at most 2,048 words and always
+fits beside its lag 1 frame, so the ring cannot deadlock. A lag whose frame is
+absent is skipped and its pair count is not incremented.
 
 With 240-event frames at the full input rate nothing is evicted. After frame
 N's correlation ends and N-32 is released, the ring holds frames N-31 to N+1
